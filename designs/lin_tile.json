@@ -1,0 +1,47 @@
+{
+  "top": "lin_tile",
+  "files": [
+    "rtl/lin_pkg.sv",
+    "rtl/lin_clock_gate.sv",
+    "rtl/lin_fir.sv",
+    "rtl/lin_power.sv",
+    "rtl/lin_sum.sv",
+    "rtl/lin_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889}
+  ],
+  "reset": null,
+  "bench": {
+    "top": "lin_top_tb",
+    "files": [
+      "rtl/lin_sync.sv",
+      "rtl/lin_reset_sync.sv",
+      "rtl/lin_sram.sv",
+      "rtl/lin_input.sv",
+      "rtl/lin_window.sv",
+      "rtl/lin_coef_store.sv",
+      "rtl/lin_interp.sv",
+      "rtl/lin_ring.sv",
+      "rtl/lin_output.sv",
+      "rtl/lin_top.sv",
+      "tb/lin_top_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases/*.hex"],
+    "seconds": 40,
+    "instance": "dut.gen_tile[0].u_tile",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lin_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lin_tile/config.mk",
+    "sdc": ["constraints/lin_tile.func.sdc", "constraints/lin_tile.shift.sdc"]
+  },
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Hardware-Efficient Activation Approximation based on Error-Sensitivity Analysis for Deep Neural Networks, section 2.1"]}
+}

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a concrete failing
+case. The table gives the case, its severity, the fix in the specification (or
+the reason for none) and the test or run that covers it. Bench runs are named
+by their ``+test`` argument in ``tb/lin_top_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset never reaches registers behind the ``advance`` clock gates,
+       because no block is accepted during reset. With the fill counter at 13,
+       a 5-cycle reset lets 12 stale blocks leave as valid, and phases 0 to 2
+       of the next block use old samples.
+     - serious
+     - Gated registers have no reset. Every register with a reset runs on the
+       free clock. The previous block reads as zero until the first advance.
+     - ``core_reset`` run, four-state reset simulation
+   * - R2
+     - The kit's SRAM model wipes the array on an unknown address and ORs each
+       write into the old word. A table loaded before the first block is all
+       unknown, and a slope reloaded from 0x800 to 0x001 reads 0x801.
+     - serious
+     - The held address is reset. The bench and gate-level runs use the
+       project's own model of the macro, in which a write replaces the word.
+     - ``bypass`` run (load before the first block, reload with fewer ones)
+   * - R3
+     - A reset of one domain alone leaves bypass and signs inconsistent. A core
+       reset clears the core's signs, which are never reloaded while bypass is
+       clear. A ring reset reads back signs 00 while the core still applies 11.
+     - serious
+     - Each sign bit has its own synchronizer without reset. Sign writes are
+       accepted only while bypass is set. A ring reset sets bypass and clears
+       the signs.
+     - ``core_reset`` and ``ring_reset`` runs with signs 11
+   * - R4
+     - The ``advance`` fan-out was budgeted short. From the west edge the
+       farthest clock-gate enable is about 490 um away, and the budget left out
+       gate setup, the gate's early clock, clock OCV and clock to output.
+     - serious
+     - Two ``advance`` copies near the centre line, each serving half the die,
+       and the budget written with every term.
+     - flat timing of the stall paths, worst slack per tile
+   * - R5
+     - The limits' cell ceilings are twice the estimates, so a tile of 40,000
+       cells would pass the size check yet fill 88% of a 58% core.
+     - serious
+     - No change. The ceiling catches only a broken netlist. The cell count is
+       recorded at the first synthesis and the taps parameter set from it, and
+       the floorplan check holds the starting utilization.
+     - cell-count record, floorplan check in CI
+   * - R6
+     - The tuning-word latency grows with gaps, because edges 3 to 6 wait for
+       valid blocks. With valid 1,1,0,0,1,0,1,1 it takes 9 cycles.
+     - minor
+     - The latency is stated as 6 advancing edges, 6 cycles in an unbroken
+       stream, where the 8-cycle target is measured.
+     - ``sweep`` run
+   * - R7
+     - The latency was stated one block too long.
+     - minor
+     - Block j's result leaves with the valid of block j + 12.
+     - scoreboard of the ``workload`` and ``gaps`` runs
+   * - R8
+     - The ring's port budget, written as ``ring_*``, also matched
+       ``ring_clk`` and ``ring_rst_n``.
+     - minor
+     - The ring budget names its data ports one by one.
+     - sign-off ``sdc`` check of ``lin_top``
+   * - R9
+     - The first bypassed block depends on the synchronizer, so a netlist bench
+       can't expect one fixed block.
+     - minor
+     - The specification states a window and a single switch point.
+     - ``bypass`` run on RTL and netlists
+   * - R10
+     - The strip between column 3 and the notch was 7.5 um.
+     - minor
+     - Die 302 um wide for the first tile estimate, with a 14 um east strip.
+     - floorplan check of channel widths
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A ring reset changes bypass and a sign on one ``ring_clk`` edge. With
+       separate synchronizers the core can see the sign change one cycle before
+       bypass, and correct one block with the wrong sign. A single write that
+       changes a sign and clears bypass has the same race.
+     - serious
+     - The two changes are a ``ring_clk`` cycle apart. A ring reset sets bypass
+       first and clears the signs one edge later. A write that changes the
+       signs and clears bypass writes the signs first and clears bypass one
+       edge later.
+     - ``ring_reset`` and ``sign_write`` runs, and an assertion in
+       ``lin_ring``
+   * - R12
+     - The top's IR-drop analysis has no stated current for the 16 tiles. A
+       tile's Liberty model carries no power, so the top's grid would be loaded
+       with the SRAMs and the top's own cells only, and pass with any strap
+       pitch.
+     - serious
+     - Each tile draws the power of its own sign-off run with the sustained
+       workload's activity, at its M6 supply pins, in the top's analysis. The
+       check fails if a tile's power is zero.
+     - top sign-off ``ir`` check, not built yet

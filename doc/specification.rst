@@ -1,0 +1,311 @@
+Kasolite-LIN specification
+==========================
+
+Kasolite-LIN is the linearizer of one input channel of an 18 GS/s instrument
+digitizer. In every cycle of its 1.125 GHz core clock it takes a block of 16
+samples from the interleave-correction block, together with one tuning word from
+the sweep controller, and returns 16 corrected samples. Each sample phase has its
+own tile, which removes the channel's second- and third-order distortion with a
+frequency-dependent Volterra correction. The filter coefficients follow the
+tuning word. They are read from a piecewise-linear table and interpolated in
+every cycle, with uniform segments as in "Hardware-Efficient Activation
+Approximation based on Error-Sensitivity Analysis for Deep Neural Networks",
+section 2.1.
+
+The block is implemented in ASAP7 as two hardened levels. ``lin_tile`` is placed
+16 times. ``lin_top`` holds the tiles, three SRAMs and the shared logic. Both
+are closed at 889 ps at the SS corner (0.63 V, 100 C). The ports, registers and
+reset behaviour are given in :doc:`interface`.
+
+Correction
+----------
+
+Each tile runs four branches on the window ``x[n], x[n-1], ..., x[n-TAPS+1]``
+of its own phase. Branches 0 and 1 are second-order: a filter followed by a
+square, added with a programmable sign. Branches 2 and 3 are third-order: a
+filter followed by a cube. The branch outputs are added to the sample itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Sample ``x``
+     - 12 bit, Q0.11
+     - phase 0 is the oldest sample of a block
+   * - Tuning word
+     - 16 bit
+     - ``[15:14]`` range, ``[13:8]`` segment, ``[7:0]`` fraction ``u``
+       (u/256). The table word address is ``[15:8]``.
+   * - Table word
+     - 384 bit
+     - ``{sram2, sram1, sram0}``. Coefficient ``k`` at bits ``24k+23:24k``,
+       intercept in the low 12 bits, slope in the high 12 bits, both Q1.10.
+   * - Coefficient ``c_k``
+     - 12 bit, Q1.10
+     - ``sat12((intercept*256 + slope*u + 128) >>> 8)``, ``k = 4*b + j``
+   * - Filter output ``f_b``
+     - 14 bit, Q2.11
+     - ``sat14((sum over j of c_(4b+j) * x[n-j] + 2^9) >>> 10)``,
+       ``j = 0 .. TAPS-1``
+   * - Square ``q_b``
+     - 14 bit, Q2.11
+     - ``sat14((f_b * f_b + 2^10) >>> 11)``, every branch
+   * - Cube ``r_b``
+     - 14 bit, Q2.11
+     - ``sat14((q_b * f_b + 2^10) >>> 11)``, branches 2 and 3
+   * - Branch output ``o_b``
+     - 14 bit
+     - branches 0 and 1: ``sign_b ? sat14(-q_b) : q_b``. Branches 2 and 3:
+       ``r_b``.
+   * - Output ``y``
+     - 14 bit, Q2.11
+     - ``sat14(x[n] + o_0 + o_1 + o_2 + o_3)``. In bypass ``y = x[n]``.
+
+All formats are two's complement. ``>>>`` is an arithmetic shift, so every
+rounding is round-half-up to its stated width, and ``satN`` saturates to the
+N-bit signed range. The negation of a square of -8192 saturates to 8191. For a
+negative index ``n-j`` the sample is taken from the previous accepted block.
+Until the first advancing edge after a core reset, the previous block reads as
+zero.
+
+``TAPS`` is the sizing parameter, ``lin_pkg::TAPS``. It is 4, and 3 is allowed.
+The table keeps 16 coefficients in both cases, and with 3 taps the coefficients
+``c_(4b+3)`` are ignored. The throughput does not depend on it.
+
+The reference model, ``model/lin_model.py``, computes each output block from
+these rules, and the testbench compares every valid output with it bit for bit.
+
+Pipeline
+--------
+
+Every pipeline register after the port registers moves only at an advancing
+edge, an edge of ``clk`` at which a valid block was accepted one edge before.
+``advance`` is ``sample_in_valid`` registered once, in two copies near the
+die's centre line. Each copy drives the enables of the clock gates in its half of
+the top and of the tiles there. The stream can't be held back, so nothing else
+stalls the pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Registered result
+   * - 1
+     - ``lin_input``
+     - ``sample_in``, ``tune_in``, the two ``advance`` copies (free-running)
+   * - 2
+     - ``lin_coef_store``
+     - SRAM address (the SRAM's input latch), fraction, bypass and sign tags
+   * - 3
+     - ``lin_coef_store``
+     - 384-bit table word
+   * - 4
+     - ``lin_interp``
+     - 16 products of slope and fraction
+   * - 5
+     - ``lin_interp``
+     - 16 coefficients, the 192-bit broadcast source
+   * - 2 to 5
+     - ``lin_window``
+     - block delay and the window of each phase
+   * - 6
+     - ``lin_tile``
+     - coefficient, window and tag registers of all 16 tiles
+   * - 7 to 8
+     - ``lin_fir``
+     - four filters, rounded and saturated
+   * - 9 to 10
+     - ``lin_power``
+     - four squares
+   * - 11 to 12
+     - ``lin_power``
+     - two cubes
+   * - 13
+     - ``lin_sum``
+     - tile result
+   * - 14
+     - ``lin_output``
+     - ``sample_out``, next to the east edge
+
+The sample latency is 14 cycles in an unbroken stream, the same in every tile.
+With gaps the latency is constant in blocks. The tuning word of a block reaches
+every tile's coefficient registers at edge 6, which is 6 cycles in an unbroken
+stream, within the 8-cycle target. Each gap adds its length, because the global
+stall holds edges 3 to 6 as well.
+
+Registers behind an ``advance`` clock gate have no reset. A gate that is closed
+during reset would never let the reset in. Every register with a reset runs on
+the free clock, with a logic enable where it needs one. These are the port
+registers and the ``advance`` copies, ``sample_out_valid`` and the fill counter,
+the held SRAM address, the bypass and grant logic, and the core side of the
+crossings.
+
+The SRAMs are a pipeline stage that a clock gate can't hold, since they read at
+every edge. The address input is ``advance ? next_address : held_address``, so
+that a stalled cycle reads the same word again. The SRAMs are enabled in every
+cycle outside core reset, and the held address is reset, because the macro's
+model returns an unknown word after a cycle without enable and wipes its array
+on an enabled cycle with an unknown address.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 0.889 ns functional, 10 ns in scan shift
+     - top and all tiles
+   * - ``ring_clk``
+     - 10 ns
+     - ``lin_ring`` only
+
+The two clocks are asynchronous. Each domain has an active-low reset that is
+asserted asynchronously and released through a two-stage synchronizer. The rest
+of the logic uses the synchronized reset synchronously, because no ASAP7 scan
+flop has an asynchronous reset. The reset synchronizers are the only flops left
+out of scan.
+
+Crossings between the domains are listed below. A crossing is bounded in the
+constraints by a maximum delay of one core period, with no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - bypass bit
+     - ring to core
+     - two-stage synchronizer
+   * - signs
+     - ring to core
+     - a two-stage synchronizer for each bit, stable for at least one
+       ``ring_clk`` cycle before bypass clears and after it sets
+   * - table request
+     - ring to core
+     - four-phase request and acknowledge, address and data held stable
+   * - acknowledge, refusal, read data, bypass active, core in reset
+     - core to ring
+     - synchronizer, read data qualified by the acknowledge
+
+The modes are ``func`` and ``shift``. Scan is full at both levels. The top has 16
+core chains and one ring chain, and each tile has 4 chains that are stitched into
+the top's core chains. Clock gates are integrated clock-gate cells, one for each
+group of about 64 registers of one stage, with ``scan_en`` on the test enable.
+SRAMs, clock gates and synchronizers each sit behind a wrapper (``lin_sram``,
+``lin_clock_gate``, ``lin_sync`` and ``lin_reset_sync``).
+
+Timing budgets
+--------------
+
+All budgets are at SS with 5% on-chip variation on cells and nets, and with the
+clock uncertainty of 27 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Sample input port to its register
+     - 889 - 356 - 27 = 506 ps, less OCV
+   * - Tuning word input port to its register
+     - 889 - 489 - 27 = 373 ps, less OCV
+   * - Output register to port
+     - 889 - 444 - 27 = 418 ps, less OCV
+   * - Ring ports
+     - 4 ns in and out on the 10 ns ring clock
+   * - Coefficient register to the farthest tile's coefficient register
+     - one cycle, about 270 um
+   * - ``advance`` register to the farthest clock-gate enable
+     - about 600 ps over about 280 um (below)
+
+The ``advance`` budget is the period less every term that the enable of an
+integrated clock gate pays. It is 889 ps, less 27 ps of uncertainty, 60 ps of
+gate setup, 80 ps for the gate's early clock, 45 ps of OCV on the clock and
+80 ps of clock to output, which leaves about 600 ps before the 5% data derate.
+This is why ``advance`` is registered in two copies near the centre line.
+From a single register on the west edge the farthest enable would be about
+490 um away.
+
+Floorplan
+---------
+
+The die is a rectangle with its northeast corner notched out, a quarter of the
+width by a third of the height, for the channel's trigger block. The tiles sit
+on a grid of 4 columns and 5 rows, counted from the southwest, with plain
+channels of 10 um. The top's shared logic takes the place of two tiles in the
+centre of the grid (row 3, columns 2 and 3), so that the coefficient broadcast
+reaches every tile over the shortest distance. The tiles fill the other 16
+places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Column 1
+     - Column 2
+     - Column 3
+     - Column 4
+   * - 5
+     - phase 13
+     - phase 14
+     - phase 15
+     - notch
+   * - 4
+     - phase 10
+     - phase 11
+     - phase 12
+     - notch
+   * - 3
+     - phase 8
+     - shared logic and SRAMs
+     - shared logic and SRAMs
+     - phase 9
+   * - 2
+     - phase 4
+     - phase 5
+     - phase 6
+     - phase 7
+   * - 1
+     - phase 0
+     - phase 1
+     - phase 2
+     - phase 3
+
+The outline follows from the tile. With a tile of width ``W`` and height ``H``,
+10 um channels, 10 um strips on the west, south and north edges and a 14 um
+strip on the east edge, the die is ``4W + 54`` um wide and ``5H + 60`` um high.
+The east strip is wider so that column 3 keeps 10 um from the notch. The plan's
+first figures, a tile of 62 x 88 um, give a die of 302 x 500 um and a notch of
+75.5 x 166.7 um. The outline is fixed at RTL freeze from the tile that the 58%
+starting utilization gives.
+
+The west strip holds the sample port registers and ``lin_window``. The south
+strip holds the tuning word port registers below the centre. The east strip,
+below the notch, holds ``lin_output``. The two ``advance`` registers sit near the
+centre line at about 30% and 70% of the die's height. The SRAMs stand upright
+in the centre region with their pins facing the interpolator. Tiles below the
+centre row face north, and those above it are mirrored to face south, so that
+their pins face the centre.
+
+Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. Top
+signals cross tiles only on M7, which is vertical, so east-west buses run in the
+horizontal channels.
+
+Power
+-----
+
+Tiles have M1 and M2 rails, M5 and M6 straps, and supply pins on M6. The top adds
+M7, M8 and M9 straps, with bumps on M9 as the supply sources. The static IR-drop
+target of 3% per rail is shared out: 1% inside the tile, from its M6 pins, and
+2% in the top, from the bumps to the tiles' pins. The SRAMs are taken at 5 mW
+each. In the top's analysis each tile draws the power of its own sign-off run
+with the sustained workload's activity, applied at its M6 supply pins, and the
+check fails if a tile's power is zero.
