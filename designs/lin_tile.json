@@ -10,12 +10,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
   ],
   "reset": null,
   "bench": {
     "top": "lin_top_tb",
     "files": [
+      "rtl/lin_top_pkg.sv",
       "rtl/lin_sync.sv",
       "rtl/lin_reset_sync.sv",
       "rtl/lin_sram.sv",
@@ -29,10 +34,22 @@
       "tb/lin_top_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 40,
     "instance": "dut.gen_tile[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=sweep",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=bypass",
+      "+test=saturation",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=sign_switch"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lin_model.py",
@@ -40,8 +57,19 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/lin_tile/config.mk",
-    "sdc": ["constraints/lin_tile.func.sdc", "constraints/lin_tile.shift.sdc"]
+    "sdc": [
+      "constraints/lin_tile.func.sdc",
+      "constraints/lin_tile.shift.sdc"
+    ]
   },
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Hardware-Efficient Activation Approximation based on Error-Sensitivity Analysis for Deep Neural Networks, section 2.1"]}
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Hardware-Efficient Activation Approximation based on Error-Sensitivity Analysis for Deep Neural Networks, section 2.1"
+    ]
+  }
 }

@@ -145,8 +145,13 @@ keep all four stable until the node raises either ``ring_ack`` or ``ring_err``
 for exactly one cycle. The transfer ends at the edge that ends that cycle. At
 that edge you either lower ``ring_req`` or present the next transfer. The node
 never takes a request at the edge that ends an answer cycle, so a transfer takes
-at least two cycles. A register write takes effect at the edge that raises
-``ring_ack``. A refused transfer changes no register.
+at least two cycles.
+
+The node takes a request at an edge at which ``ring_req`` is high and it is
+idle. A register read or write is answered at that same edge, so ``ring_ack``
+is high in the cycle after it. A register write takes effect at the edge that
+raises ``ring_ack``. A refused transfer changes no register. A request that is
+still high when a ring reset ends is taken as a new transfer.
 
 Registers
 ---------
@@ -168,7 +173,8 @@ Registers
      - ``STATUS``
      - read
      - --
-     - ``[0]`` bypass active in the core, ``[1]`` core in reset
+     - ``[0]`` bypass active in the core (0 while the core is in reset),
+       ``[1]`` core in reset
    * - 0x02
      - ``TABLE_ADDR``
      - read, write
@@ -178,7 +184,8 @@ Registers
      - ``TABLE_CMD``
      - write
      - --
-     - write 1 to write a table word, 2 to read one
+     - write 1 to write a table word, 2 to read one. Any other value ends
+       with ``ring_err``.
    * - 0x04 to 0x07
      - ``TABLE_WDATA0`` to ``TABLE_WDATA3``
      - read, write
@@ -214,33 +221,36 @@ change on a block that it corrects. A ``CONTROL`` write works as follows.
      - Outcome
    * - 1
      - bypass 1, any signs
-     - Signs written. ``ring_ack`` at the next edge.
+     - Signs written, answered at the edge that takes the request.
    * - 1
      - bypass 0, signs unchanged
-     - Bypass cleared. ``ring_ack`` at the next edge.
+     - Bypass cleared, answered at the edge that takes the request.
    * - 1
      - bypass 0, signs changed
-     - Signs written at the next edge, bypass cleared one ``ring_clk`` cycle
-       later, and ``ring_ack`` raised at that later edge.
+     - Signs written at the edge that takes the request. Bypass is cleared
+       and ``ring_ack`` raised one edge later.
    * - 0
      - any bypass, signs unchanged
-     - Bypass written. ``ring_ack`` at the next edge.
+     - Bypass written, answered at the edge that takes the request.
    * - 0
      - signs changed
      - ``ring_err``. Nothing changes.
 
-A ring reset sets bypass at its first ``ring_clk`` edge and clears both signs one
-edge later, while the reset is still asserted. The core therefore sees bypass
-set before it sees a sign change.
+A ring reset sets bypass at the first ``ring_clk`` edge after ``ring_rst_n``
+falls and clears both signs one edge later, while the internal reset is still
+asserted. The core therefore sees bypass set before it sees a sign change.
 
 The core takes bypass and the signs through one two-stage synchronizer for each
 bit, and tags each block with them when it enters the SRAM stage. The tags
 travel with the block to the tiles' final adders. A change of ``CONTROL`` takes
 effect at exactly one block boundary in the output stream. Let ``T`` be the
-``ring_clk`` edge that raises ``ring_ack`` for the write. Every block accepted
-before ``T`` uses the old setting, and every block accepted at or after the
-third rising edge of ``clk`` after ``T`` uses the new one. The switch falls at
-one of the blocks in between.
+``ring_clk`` edge that raises ``ring_ack`` for the write, or for a ring reset the
+edge that sets bypass. Every block accepted before ``T`` uses the old setting,
+and every block accepted at or after the third rising edge of ``clk`` after
+``T`` uses the new one. The switch falls at one of the blocks in between. A
+``clk`` edge at the same instant as ``T`` counts as after it. The one exception
+is a block that is in the SRAM stage during a granted table access, which
+leaves bypassed (see below).
 
 Table loading
 ~~~~~~~~~~~~~

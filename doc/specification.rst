@@ -57,7 +57,7 @@ filter followed by a cube. The branch outputs are added to the sample itself.
      - ``sat14((q_b * f_b + 2^10) >>> 11)``, branches 2 and 3
    * - Branch output ``o_b``
      - 14 bit
-     - branches 0 and 1: ``sign_b ? sat14(-q_b) : q_b``. Branches 2 and 3:
+     - branches 0 and 1: ``sign_b ? -q_b : q_b``. Branches 2 and 3:
        ``r_b``.
    * - Output ``y``
      - 14 bit, Q2.11
@@ -65,7 +65,8 @@ filter followed by a cube. The branch outputs are added to the sample itself.
 
 All formats are two's complement. ``>>>`` is an arithmetic shift, so every
 rounding is round-half-up to its stated width, and ``satN`` saturates to the
-N-bit signed range. The negation of a square of -8192 saturates to 8191. For a
+N-bit signed range. A square is never negative and at most 8191, so its
+negation needs no saturation. For a
 negative index ``n-j`` the sample is taken from the previous accepted block.
 Until the first advancing edge after a core reset, the previous block reads as
 zero.
