@@ -266,13 +266,15 @@ The core grants a table access only while bypass is active in the core.
 Bypass becomes active once the synchronized bypass bit is set, and it ends one
 ``clk`` cycle after the last granted access once that bit is clear. A
 ``TABLE_CMD`` write ends with ``ring_err``, and the SRAM is not accessed, when
-any of the following holds.
+any of the following holds. In the first two cases the node answers at the edge
+that takes the request, as for a register write.
 
 * The select field is 3, or the command is not 1 or 2.
 * ``STATUS`` shows the core in reset or bypass not active.
 * The core enters reset, or finds bypass not active, before it grants the
-  access. If the core enters reset after the grant, the access ends with
-  ``ring_err`` and the word may or may not have been written.
+  access. If the core enters reset after the grant and before the node
+  answers, the access ends with ``ring_err`` and the word may or may not have
+  been written.
 
 Where requests meet
 -------------------
@@ -315,7 +317,8 @@ Resets of one domain alone
    * - ``ring_rst_n`` alone
      - Bypass is set and the signs are cleared as stated above, and all ring
        registers take their reset values. A ring transfer in flight is
-       abandoned without an answer. The core keeps running. Blocks keep flowing
+       abandoned without an answer. A table write in flight may or may not
+       reach the SRAM. The core keeps running. Blocks keep flowing
        and switch to bypass within the window stated above. No ring transfer is
        accepted until the ring reset has ended.
 

@@ -105,7 +105,7 @@ stalls the pipeline.
      - 384-bit table word
    * - 4
      - ``lin_interp``
-     - 16 products of slope and fraction
+     - 16 sums of intercept and slope times fraction, in carry-save form
    * - 5
      - ``lin_interp``
      - 16 coefficients, the 192-bit broadcast source
@@ -139,10 +139,12 @@ stall holds edges 3 to 6 as well.
 
 Registers behind an ``advance`` clock gate have no reset. A gate that is closed
 during reset would never let the reset in. Every register with a reset runs on
-the free clock, with a logic enable where it needs one. These are the port
-registers and the ``advance`` copies, ``sample_out_valid`` and the fill counter,
-the held SRAM address, the bypass and grant logic, and the core side of the
-crossings.
+the free clock, with a logic enable where it needs one. These are the two
+``advance`` copies, which are the valid port registers, ``sample_out_valid``
+and the fill counter, the held SRAM address, the bypass and grant logic, and the
+control side of the crossings. The sample and tuning-word port registers and the
+table read data that the ring takes under the acknowledge are datapath and have
+no reset.
 
 The SRAMs are a pipeline stage that a clock gate can't hold, since they read at
 every edge. The address input is ``advance ? next_address : held_address``, so

@@ -265,4 +265,14 @@ module lin_ring
     end
   end
 
+  // Check that a sign changes only under bypass
+  // Bypass must be set at the edge before the change and still be set after
+  // it, so that the core's synchronizers never see a sign change on a block
+  // that is corrected.
+  property signs_change_under_bypass;
+    @(posedge ring_clk) $changed(control_sign) |-> $past(control_bypass) && control_bypass;
+  endproperty
+
+  assert property (signs_change_under_bypass);
+
 endmodule
