@@ -14,6 +14,40 @@ sdc = ["constraints/lin_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/lin_tile.shift.sdc"]
 
+# Port budgets of the tile, first figures until flat timing of the top gives
+# the arrivals; the tile registers every input except advance at its boundary
+[[timing.port]]
+name = ["advance"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["coef*", "window*", "tag_bypass", "tag_sign*", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["result*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Scan shift runs at 10 ns, so test ports get 4 ns as at the top
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # Scan flops are swapped in and stitched by the flow
 [[inserted]]
 hold = { scan_en = 0 }
