@@ -1,0 +1,69 @@
+# Kasolite-LIN
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+export TMPDIR := /tmp
+
+LEVELS := lin_tile lin_top
+
+-include flow/flow.mk
+-include flow/top.mk
+
+.PHONY: help test model-test vectors bench mutants early check-floorplan tools
+
+help:
+	@echo "make test          what CI runs: model, bench, tile placement and checks"
+	@echo "make model-test    self-test of the reference model"
+	@echo "make vectors       regenerate tests/cases from the model"
+	@echo "make bench         sign-off bench and design checks at both levels"
+	@echo "make mutants       sign-off mutant runs at both levels"
+	@echo "make tile-place    tile through placement"
+	@echo "make top-place     top through placement"
+
+# Tools the project needs
+tools:
+	@for tool in $(SIGNOFF) yosys openroad verilator iverilog $(PYTHON); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "found $$tool"; \
+	done
+
+# Reference model
+model-test:
+	$(PYTHON) model/test_lin_model.py
+
+vectors:
+	$(PYTHON) tests/cases/gen_vectors.py
+
+# Bench and design checks on the RTL
+bench:
+	@for level in $(LEVELS); do \
+	  echo "== bench $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$$level.bench; \
+	done
+
+mutants:
+	@for level in $(LEVELS); do \
+	  echo "== coverage and mutants $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only coverage,mutants --out build/signoff/$$level.mutants; \
+	done
+
+# What CI runs
+test: tools model-test bench mutants tile-gpl-check check-floorplan-selftest check-floorplan early
+	@echo "test: $(words $^) passed, 0 failed"
+
+# Layout pictures for the run records, made with the OpenROAD GUI under Xvfb
+# $(1) database, $(2) picture name, $(3) um a pixel
+define layout_picture
+	@mkdir -p runs/pictures
+	PICTURE_ODB=$(1) PICTURE_PNG=runs/pictures/$(2).png PICTURE_RESOLUTION=$(3) \
+	  timeout 600 xvfb-run -a openroad -no_splash -exit flow/scripts/layout_picture.tcl
+endef
+
+.PHONY: picture-tile-place
+picture-tile-place:
+	$(call layout_picture,build/flow/lin_tile/results/asap7/lin_tile/base/3_place.odb,lin_tile_place,0.13)

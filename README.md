@@ -9,15 +9,30 @@ table in every cycle. The block is hardened in ASAP7 as 16 instances of
 `lin_tile` and the top `lin_top`, which holds the tiles, three 256x128 SRAMs and
 the shared logic.
 
-![Placed top](runs/pictures/lin_top_place.png)
+![Placed tile](runs/pictures/lin_tile_place.png)
 
 ## Status
 
-FIGURES_COMMIT
+Nothing is signed off yet. The RTL of both levels is complete and passes all
+nine bench runs. The tile is placed and meets timing at SS; the top's placement,
+the clock trees, routing, GDS and the full sign-off runs are open. The figures
+below come from the RTL of commit a4cb5ea and the tile flow of commit 116fe10.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| STATUS_TABLE | | | |
+| Throughput | 1 block a cycle | 1.0 | bench `workload` |
+| Tuning word to coefficients | 8 cycles | 6 | bench `sweep` |
+| Bench runs on the RTL | all pass | 9 of 9 | `make bench` |
+| Mutants caught, top | 85% and 70% | 30 of 30, 19 of 20 | `make mutants` |
+| Tile cells at synthesis | about 26,000 | 23,507 | [tile placement](runs/lin_tile_place.rst) |
+| Tile starting utilization | 58% | 58.1% | [tile placement](runs/lin_tile_place.rst) |
+| Tile placed setup at SS | within 45 ps of met | +39 ps | [tile placement](runs/lin_tile_place.rst) |
+| Tile SLVT share | 25% max | 0% | [tile placement](runs/lin_tile_place.rst) |
+| Top placed setup at SS | within 45 ps of met | open | |
+| Setup and hold, signed off | met at SS and FF | open | |
+| Static IR drop | 3% per rail | open | |
+| Core skew across the hierarchy | 100 ps | open | |
+| Channels between tiles | 10 um | open | |
 
 ## Using the repository
 
