@@ -1,0 +1,62 @@
+# lin_top flow settings
+
+# Design
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export PLATFORM = asap7
+export DESIGN_NAME = lin_top
+export DESIGN_NICKNAME = lin_top
+TOP_RTL = lin_pkg lin_top_pkg lin_clock_gate lin_sync lin_reset_sync lin_sram \
+  lin_input lin_window lin_coef_store lin_interp lin_ring lin_output lin_top
+export VERILOG_FILES = $(foreach unit,$(TOP_RTL),$(PROJECT_DIR)/rtl/$(unit).sv)
+export SDC_FILE = $(PROJECT_DIR)/constraints/lin_top.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export NUM_CORES = 8
+export TOP_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export TOP_VIEWS = $(WORK_HOME)/views
+
+# The first Vt named gives the flops, clock buffers, ties and taps. SLVT is left
+# out, because synthesis gave it to 34% of the top's cells, above the 25% cap,
+# and the top's long paths are wires and fanout, which SLVT hardly shortens.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+
+# Macros
+# The tile is hardened on its own and enters as its abstract views. The SRAM
+# has a typical view only, which serves both corners.
+export TOP_TILE_LEF = $(TOP_VIEWS)/lin_tile.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TOP_VIEWS)/lin_tile_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TOP_VIEWS)/lin_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TOP_VIEWS)/lin_tile_fast.lib
+
+# Synthesis
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# The outline follows the tile's size, so it is computed once the abstract exists
+TOP_GEOMETRY := TOP_TILE_LEF=$(TOP_TILE_LEF) tclsh $(TOP_SCRIPTS)/top_geometry.tcl 2>/dev/null
+export DIE_AREA := $(if $(wildcard $(TOP_TILE_LEF)),$(shell $(TOP_GEOMETRY) die))
+export CORE_AREA := $(if $(wildcard $(TOP_TILE_LEF)),$(shell $(TOP_GEOMETRY) core))
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
+# Same halo as in top_geometry.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The tiles leave only channels for the top's wires, so spreading cells does not
+# relieve the crossings. Place for timing and wire length, and pack the logic.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/top_resize.tcl

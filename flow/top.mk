@@ -1,0 +1,121 @@
+# lin_top flow targets
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_WORK := $(TOP_ROOT)/build/flow/lin_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/lin_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_VIEW_DIR := $(TOP_WORK)/views
+TOP_CONFIG := $(TOP_ROOT)/flow/lin_top/config.mk
+TOP_SCRIPT_DIR := $(TOP_ROOT)/flow/scripts
+TOP_TILE_RESULTS := $(TOP_ROOT)/build/flow/lin_tile/results/asap7/lin_tile/base
+
+# Yosys maps flops to DFFHQx4, which has no scan twin. The platform overwrites
+# DONT_USE_CELLS, so the full list goes on the command line. Scan flops stay out
+# of it, so that the repair can size them after the swap.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_RTL_FILES = $(wildcard $(TOP_ROOT)/rtl/lin_*.sv)
+TOP_SDC_FILES = $(TOP_ROOT)/constraints/lin_top.func.sdc $(TOP_ROOT)/constraints/lin_top.shift.sdc
+
+# Run a stage only when the hash of its inputs differs from the one kept with
+# its result. Each hash also takes the flow settings up to the next stage's
+# heading in config.mk, the command line, and the previous stage's hash.
+# $(1) stage, $(2) input files, $(3) heading that ends its settings, $(4) result, $(5) command
+define top_stage
+	@mkdir -p $(TOP_STAMPS)
+	@for input in $(2); do \
+	  [ -f $$input ] || { echo "$(1): missing $$input"; exit 1; }; \
+	done
+	@hash=$$({ cat $(2); awk '/^# $(3)$$/ { exit } { print }' $(TOP_CONFIG); echo '$(TOP_DONT_USE)'; } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(TOP_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(4)"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(TOP_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(5) || exit 1; \
+	  echo $$hash > $(TOP_STAMPS)/$(1); \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: top-tile-views top-synth top-floorplan top-place
+
+# Tile abstract views from its placed database, one openroad session a corner
+TOP_TILE_VIEW_INPUTS = $(TOP_TILE_RESULTS)/3_place.odb $(TOP_ROOT)/constraints/lin_tile.func.sdc \
+  $(TOP_SCRIPT_DIR)/top_tile_views.tcl
+TOP_TILE_VIEW_COMMAND = for corner in slow fast; do \
+    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$corner \
+      TOP_VIEW_CORNER=$$corner TOP_TILE_ODB=$(TOP_TILE_RESULTS)/3_place.odb \
+      TOP_TILE_SDC=$(TOP_ROOT)/constraints/lin_tile.func.sdc || exit 1; \
+  done
+
+top-tile-views:
+	$(call top_stage,top-tile-views,$(TOP_TILE_VIEW_INPUTS),Synthesis,$(TOP_VIEW_DIR)/lin_tile_fast.lib,$(TOP_TILE_VIEW_COMMAND))
+
+# Synthesis with the tiles as black boxes from their Liberty view
+TOP_SYNTH_INPUTS = $(TOP_STAMPS)/top-tile-views $(TOP_VIEW_DIR)/lin_tile_slow.lib $(TOP_RTL_FILES) $(TOP_SDC_FILES)
+
+top-synth: top-tile-views
+	$(call top_stage,top-synth,$(TOP_SYNTH_INPUTS),Floorplan,$(TOP_RESULTS)/1_synth.odb, \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+# Outline, pins, scan flops, macros, taps and power grid. The outline is
+# worked out first on its own, so that a tile that doesn't fit stops here.
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/top-synth $(TOP_VIEW_DIR)/lin_tile.lef \
+  $(addprefix $(TOP_SCRIPT_DIR)/,top_geometry.tcl top_pins.tcl top_scan_swap.tcl top_macros.tcl top_pdn.tcl)
+
+top-floorplan: top-synth
+	$(call top_stage,top-floorplan,$(TOP_FLOORPLAN_INPUTS),Placement,$(TOP_RESULTS)/2_floorplan.odb, \
+	  TOP_TILE_LEF=$(TOP_VIEW_DIR)/lin_tile.lef tclsh $(TOP_SCRIPT_DIR)/top_geometry.tcl die >/dev/null && \
+	  $(TOP_ORFS) do-floorplan)
+
+# Global placement, scan stitching, repair and detailed placement, then ORFS's
+# timing repair after placement, then the report and a picture. The stock
+# placement repairs slew and load only, which leaves the two advance nets about
+# 300 ps short. The repaired database becomes 3_place, which the clock tree step reads.
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/top-floorplan \
+  $(addprefix $(TOP_SCRIPT_DIR)/,top_global_place.tcl top_scan_stitch.tcl top_resize.tcl top_report.tcl top_picture.tcl)
+
+top-place: top-floorplan
+	$(call top_stage,top-place,$(TOP_PLACE_INPUTS),End,$(TOP_RESULTS)/3_place.odb, \
+	  $(TOP_ORFS) do-place do-3_6_place_repair_timing && \
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_report.tcl RUN_LOG_NAME_STEM=top_place_report && \
+	  TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE=$(TOP_WORK)/lin_top_placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init $(TOP_SCRIPT_DIR)/top_picture.tcl > $(TOP_WORK)/lin_top_placed.log 2>&1)
+
+# Floorplan and scan targets of the placed top
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/lin_top/base
+TOP_CHECK_FLOORPLAN = openroad -python -exit -no_init -threads 8 $(TOP_ROOT)/scripts/check_top_floorplan.py
+
+.PHONY: top-check-floorplan top-check-floorplan-selftest
+
+top-check-floorplan: top-place
+	@$(TOP_ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-MIN_CLK_ROUTING_LAYER \
+	  > $(TOP_REPORTS)/top_settings.txt
+	$(TOP_CHECK_FLOORPLAN) --placed $(TOP_RESULTS)/3_place.odb --settings $(TOP_REPORTS)/top_settings.txt
+
+# The check must fail on a missing database, and on each fault planted in a copy of the placed top
+TOP_PLANTED_FAULTS := tile_grid keepouts pin_sides chains
+
+top-check-floorplan-selftest: top-check-floorplan
+	@mkdir -p $(TOP_WORK)/selftest
+	@echo "check_top_floorplan selftest: missing input"
+	@if $(TOP_CHECK_FLOORPLAN) --placed /nonexistent/3_place.odb --settings $(TOP_REPORTS)/top_settings.txt \
+	  > $(TOP_WORK)/selftest/missing.log 2>&1; then \
+	  echo "check_top_floorplan selftest: FAIL (missing input passed)"; exit 1; fi
+	@grep -q '^FAIL inputs: ' $(TOP_WORK)/selftest/missing.log || { echo "check_top_floorplan selftest: FAIL (no inputs line)"; exit 1; }
+	@echo "check_top_floorplan selftest: planted faults"
+	@TOP_CHECK_GOOD=$(TOP_RESULTS)/3_place.odb TOP_CHECK_BAD=$(TOP_WORK)/selftest/faults.odb \
+	  openroad -exit -no_init $(TOP_SCRIPT_DIR)/top_check_faults.tcl > $(TOP_WORK)/selftest/faults.log 2>&1 \
+	  || { echo "check_top_floorplan selftest: FAIL (no faulty copy)"; exit 1; }
+	@if $(TOP_CHECK_FLOORPLAN) --placed $(TOP_WORK)/selftest/faults.odb --settings $(TOP_REPORTS)/top_settings.txt \
+	  > $(TOP_WORK)/selftest/bad.log 2>&1; then \
+	  echo "check_top_floorplan selftest: FAIL (faulty copy passed)"; exit 1; fi
+	@for item in $(TOP_PLANTED_FAULTS); do \
+	  grep "^FAIL $$item: " $(TOP_WORK)/selftest/bad.log || { echo "check_top_floorplan selftest: FAIL ($$item not caught)"; exit 1; }; \
+	done
+	@echo "check_top_floorplan selftest: PASS"
