@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 export TMPDIR := /tmp
 
 LEVELS := lin_tile lin_top
@@ -14,7 +14,7 @@ LEVELS := lin_tile lin_top
 -include flow/flow.mk
 -include flow/top.mk
 
-.PHONY: help test model-test vectors bench mutants early check-floorplan tools
+.PHONY: help test verify flow-check model-test vectors bench mutants early top-early check-floorplan tools
 
 help:
 	@echo "make test          what CI runs: model, bench, tile placement and checks"
@@ -52,9 +52,28 @@ mutants:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only coverage,mutants --out build/signoff/$$level.mutants; \
 	done
 
-# What CI runs
-test: tools model-test bench mutants tile-gpl-check check-floorplan-selftest check-floorplan early
-	@echo "test: $(words $^) passed, 0 failed"
+# Early sign-off of the top on its synthesized netlist, with the tile views
+# that the top's flow writes from the placed tile
+top-early: top-synth
+	$(SIGNOFF) run signoff/lin_top.toml -j $(SIGNOFF_JOBS) -D tile_views=build/flow/lin_top/views \
+	  --early build/flow/lin_top/results/asap7/lin_top/base/1_2_yosys.v --out build/signoff/lin_top.early
+
+# Checks on the sources, and the flow's checks up to placement
+verify: tools model-test bench mutants
+flow-check: tile-gpl-check check-floorplan-selftest check-floorplan early top-early \
+  top-check-floorplan top-check-floorplan-selftest
+
+# What CI runs: both groups side by side, each with a log of its own
+test:
+	@mkdir -p build/ci
+	@echo "test: verify and flow-check side by side, logs in build/ci"
+	@( set -o pipefail; $(MAKE) --no-print-directory verify 2>&1 | tee build/ci/verify.log | sed -u 's/^/[verify] /' ) & verify=$$!; \
+	( set -o pipefail; $(MAKE) --no-print-directory flow-check 2>&1 | tee build/ci/flow.log | sed -u 's/^/[flow] /' ) & flow=$$!; \
+	failed=0; passed=0; \
+	if wait $$verify; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: verify failed"; fi; \
+	if wait $$flow; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: flow-check failed"; fi; \
+	echo "test: $$passed passed, $$failed failed"; \
+	test $$failed = 0
 
 # Layout pictures for the run records, made with the OpenROAD GUI under Xvfb
 # $(1) database, $(2) picture name, $(3) um a pixel

@@ -58,8 +58,7 @@
   "flow": {
     "config": "flow/lin_tile/config.mk",
     "sdc": [
-      "constraints/lin_tile.func.sdc",
-      "constraints/lin_tile.shift.sdc"
+      "constraints/lin_tile.func.sdc"
     ]
   },
   "goal": {

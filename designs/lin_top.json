@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/lin_top/config.mk",
     "sdc": [
-      "constraints/lin_top.func.sdc",
-      "constraints/lin_top.shift.sdc"
+      "constraints/lin_top.func.sdc"
     ]
   },
   "goal": {

@@ -46,14 +46,14 @@ endef
 # Tile abstract views from its placed database, one openroad session a corner
 TOP_TILE_VIEW_INPUTS = $(TOP_TILE_RESULTS)/3_place.odb $(TOP_ROOT)/constraints/lin_tile.func.sdc \
   $(TOP_SCRIPT_DIR)/top_tile_views.tcl
-TOP_TILE_VIEW_COMMAND = for corner in slow fast; do \
+TOP_TILE_VIEW_COMMAND = for corner in slow fast typical; do \
     $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$corner \
       TOP_VIEW_CORNER=$$corner TOP_TILE_ODB=$(TOP_TILE_RESULTS)/3_place.odb \
       TOP_TILE_SDC=$(TOP_ROOT)/constraints/lin_tile.func.sdc || exit 1; \
   done
 
 top-tile-views:
-	$(call top_stage,top-tile-views,$(TOP_TILE_VIEW_INPUTS),Synthesis,$(TOP_VIEW_DIR)/lin_tile_fast.lib,$(TOP_TILE_VIEW_COMMAND))
+	$(call top_stage,top-tile-views,$(TOP_TILE_VIEW_INPUTS),Synthesis,$(TOP_VIEW_DIR)/lin_tile_typical.lib,$(TOP_TILE_VIEW_COMMAND))
 
 # Synthesis with the tiles as black boxes from their Liberty view
 TOP_SYNTH_INPUTS = $(TOP_STAMPS)/top-tile-views $(TOP_VIEW_DIR)/lin_tile_slow.lib $(TOP_RTL_FILES) $(TOP_SDC_FILES)

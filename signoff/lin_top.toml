@@ -1,6 +1,11 @@
 include = "signoff/lin_top.limits.toml"
 design = "designs/lin_top.json"
 
+# Tile views: the routed tile's, or with -D those that the top's own flow
+# writes from the placed tile
+[vars]
+tile_views = "build/flow/lin_tile/views"
+
 [files]
 synth = "build/flow/lin_top/results/asap7/lin_top/base/1_2_yosys.v"
 odb = "build/flow/lin_top/results/asap7/lin_top/base/6_final.odb"
@@ -22,9 +27,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 # Hardened tile, 16 instances
 [[macro]]
 name = "lin_tile"
-lef = "build/flow/lin_tile/views/lin_tile.lef"
+lef = "$tile_views/lin_tile.lef"
 gds = "build/flow/lin_tile/results/asap7/lin_tile/base/6_final.gds"
-lib = { slow = "build/flow/lin_tile/views/lin_tile_slow.lib", fast = "build/flow/lin_tile/views/lin_tile_fast.lib", typical = "build/flow/lin_tile/views/lin_tile_typical.lib" }
+lib = { slow = "$tile_views/lin_tile_slow.lib", fast = "$tile_views/lin_tile_fast.lib", typical = "$tile_views/lin_tile_typical.lib" }
 
 # Scan flops are swapped in and stitched by the flow
 [[inserted]]

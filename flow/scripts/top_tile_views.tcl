@@ -7,7 +7,7 @@ file mkdir $views
 # Libraries of this corner alone, in every Vt that the tile may use. With
 # several corners loaded, every view would get the slow corner's clock-to-output,
 # which hides hold at the top.
-set libs [dict get {slow WC_NLDM_LIB_FILES_T fast BC_NLDM_LIB_FILES_T} $corner]
+set libs [dict get {slow WC_NLDM_LIB_FILES_T fast BC_NLDM_LIB_FILES_T typical TC_NLDM_LIB_FILES_T} $corner]
 foreach flavour {L R SL} {
   foreach lib $::env($libs) {
     read_liberty [string map [list PLACEHOLDER $flavour] $lib]
