@@ -14,7 +14,7 @@ LEVELS := lin_tile lin_top
 -include flow/flow.mk
 -include flow/top.mk
 
-.PHONY: help test verify flow-check model-test vectors bench mutants early top-early check-floorplan tools
+.PHONY: reset-check reset-check-self-test help test verify flow-check model-test vectors bench mutants early top-early check-floorplan tools
 
 help:
 	@echo "make test          what CI runs: model, bench, tile placement and checks"
@@ -39,6 +39,14 @@ model-test:
 vectors:
 	$(PYTHON) tests/cases/gen_vectors.py
 
+# Four-state simulation of the resets in Icarus, and its self-test on a copy
+# with one reset removed
+reset-check:
+	$(PYTHON) scripts/reset_x_check.py
+
+reset-check-self-test:
+	$(PYTHON) scripts/reset_x_check.py --self-test
+
 # Bench and design checks on the RTL
 bench:
 	@for level in $(LEVELS); do \
@@ -59,7 +67,7 @@ top-early: top-synth
 	  --early build/flow/lin_top/results/asap7/lin_top/base/1_2_yosys.v --out build/signoff/lin_top.early
 
 # Checks on the sources, and the flow's checks up to placement
-verify: tools model-test bench mutants
+verify: tools model-test reset-check bench mutants
 flow-check: tile-gpl-check check-floorplan-selftest check-floorplan early top-early \
   top-check-floorplan top-check-floorplan-selftest
 

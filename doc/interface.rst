@@ -173,8 +173,10 @@ Registers
      - ``STATUS``
      - read
      - --
-     - ``[0]`` bypass active in the core (0 while the core is in reset),
-       ``[1]`` core in reset
+     - ``[0]`` bypass active in the core, ``[1]`` core in reset. The two
+       bits cross on separate synchronizers, so bit 0 can still read 1 for
+       one cycle after bit 1 rises. It reads 0 from then on until the reset
+       ends.
    * - 0x02
      - ``TABLE_ADDR``
      - read, write

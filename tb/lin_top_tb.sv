@@ -21,7 +21,7 @@ module lin_top_tb;
   localparam logic [7:0] TABLE_WDATA0 = 8'h04;
   localparam logic [7:0] TABLE_RDATA0 = 8'h08;
 
-  typedef enum int {IDLE, RANDOM, VECTORS} stimulus_t;
+  typedef enum int {IDLE, RANDOM, VECTORS, DIRECTED} stimulus_t;
 
   // Design ports
   logic clk = 1'b0;
@@ -95,6 +95,7 @@ module lin_top_tb;
   int vector_next = 0;
   bit vector_hold = 1'b0;
   int vector_checked = 0;
+  logic [207:0] directed_blocks [$];
 
   // Scoreboard, by block number since the last core reset
   logic [223:0] slot_old [SLOTS];
@@ -560,6 +561,12 @@ module lin_top_tb;
           sample_in_valid = 1'b0;
         end
       end
+      DIRECTED: begin
+        sample_in_valid = directed_blocks.size() != 0;
+        if (sample_in_valid) begin
+          {tune_in, sample_in} = directed_blocks.pop_front();
+        end
+      end
       default: begin
         sample_in_valid = 1'b0;
         sample_in = random_block();
@@ -837,6 +844,144 @@ module lin_top_tb;
     cycles(4);
   endtask
 
+  // Wait until STATUS reads a value, with a bound
+  task automatic wait_status(input logic [31:0] expected);
+    logic [31:0] read_data;
+    bit refused;
+    int cycles_taken;
+    for (int n = 0; n < 12; n++) begin
+      ring_transfer(1'b0, STATUS, 32'h0, read_data, refused, cycles_taken);
+      if (!refused && read_data === expected) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS does not read 0x%08h within 12 reads", expected));
+  endtask
+
+  // Find a ring edge with room for rst_n to change after the last clk edge before it
+  // Returns 15 ns ahead of that edge, with its distance from that clk edge.
+  task automatic find_reset_phase(output realtime edge_time, output realtime gap);
+    realtime clk_period;
+    realtime last_clk;
+    clk_period = real'(int'(period_ns * 1000.0)) / 1000.0;
+    forever begin
+      @(negedge ring_clk);
+      last_clk = edge_times[int'(clk_edges % HISTORY)];
+      edge_time = $realtime + 15.0;
+      gap = edge_time - (last_clk + $floor((edge_time - last_clk) / clk_period) * clk_period);
+      if (gap >= 0.2 && gap <= clk_period - 0.1) begin
+        return;
+      end
+    end
+  endtask
+
+  // Change rst_n near a ring edge, with a transfer taken offset ring edges later
+  // An assertion falls between the ring edge and the clk edge before it. A release falls so that the ring edge comes
+  // between the second and the third clk edge after it.
+  task automatic reset_trial(input bit releasing, input bit command, input int offset, output logic [31:0] read_data,
+                             output bit refused, output int cycles_taken);
+    realtime edge_time;
+    realtime gap;
+    realtime change_time;
+    realtime clk_period;
+    clk_period = real'(int'(period_ns * 1000.0)) / 1000.0;
+    find_reset_phase(edge_time, gap);
+    change_time = releasing ? edge_time - gap - 1.5 * clk_period : edge_time - gap / 2.0;
+    fork
+      begin
+        #(change_time - $realtime);
+        rst_n = releasing;
+      end
+      begin
+        #(10.0 * offset);
+        if (command) begin
+          ring_transfer(1'b1, TABLE_CMD, 32'd2, read_data, refused, cycles_taken);
+        end else begin
+          ring_transfer(1'b0, STATUS, 32'h0, read_data, refused, cycles_taken);
+        end
+      end
+    join
+  endtask
+
+  // Issue table reads at each ring edge across the core reset synchronizers
+  // Each offset runs twice from the same phase, once reading STATUS and once writing TABLE_CMD, so that the command
+  // is judged by what STATUS shows at the edge that takes it. STATUS may read 0x3 for one cycle as the core enters
+  // reset, because its two bits cross on their own synchronizers.
+  task automatic table_command_sweep(input bit releasing);
+    logic [31:0] status_seen;
+    logic [31:0] read_data;
+    bit refused;
+    int cycles_taken;
+    int plain_cycles;
+    bit refuse_at_take;
+    int reset_seen;
+    int ready_seen;
+
+    // Time a plain read
+    wait_status(32'h1);
+    @(negedge ring_clk);
+    ring_transfer(1'b0, STATUS, 32'h0, read_data, refused, plain_cycles);
+
+    reset_seen = 0;
+    ready_seen = 0;
+    for (int offset = 0; offset < 5; offset++) begin
+      if (releasing) begin
+        rst_n = 1'b0;
+        wait_status(32'h2);
+      end else begin
+        wait_status(32'h1);
+      end
+      reset_trial(releasing, 1'b0, offset, status_seen, refused, cycles_taken);
+      if (refused || cycles_taken != plain_cycles) begin
+        fail($sformatf("STATUS read at offset %0d: refused %b after %0d cycles", offset, refused, cycles_taken));
+      end
+      reset_seen += status_seen[1] ? 1 : 0;
+      ready_seen += status_seen == 32'h1 ? 1 : 0;
+      if (!releasing) begin
+        cycles(4);
+        rst_n = 1'b1;
+        wait_status(32'h1);
+      end else begin
+        wait_status(32'h1);
+        rst_n = 1'b0;
+        wait_status(32'h2);
+      end
+
+      reset_trial(releasing, 1'b1, offset, read_data, refused, cycles_taken);
+      refuse_at_take = status_seen[1] || !status_seen[0];
+      $display("[%s] rst_n %s, TABLE_CMD taken %0d ring edges on: STATUS 0x%0h, %s after %0d cycles", test_name,
+               releasing ? "released" : "asserted", offset, status_seen, refused ? "ring_err" : "ring_ack",
+               cycles_taken);
+      if (refuse_at_take && !(refused && cycles_taken == plain_cycles)) begin
+        fail($sformatf("TABLE_CMD with STATUS 0x%0h: %s after %0d cycles, expected ring_err after %0d", status_seen,
+                       refused ? "ring_err" : "ring_ack", cycles_taken, plain_cycles));
+      end
+      if (!refuse_at_take && refused == releasing) begin
+        fail($sformatf("TABLE_CMD with STATUS 0x%0h and the core %s reset: %s", status_seen,
+                       releasing ? "out of" : "in", refused ? "ring_err" : "ring_ack"));
+      end
+      if (!refused) begin
+        for (int i = 0; i < 4; i++) begin
+          rdata_model[i] = table_model[table_addr_model[9:8]][table_addr_model[7:0]][32*i +: 32];
+        end
+      end
+      if (!releasing) begin
+        cycles(4);
+        rst_n = 1'b1;
+      end
+    end
+    wait_status(32'h1);
+
+    // Check that both sides of the crossing were seen
+    if (reset_seen == 0 || ready_seen == 0) begin
+      fail($sformatf("the STATUS reads missed one side of the core reset (%0d in reset, %0d ready)", reset_seen,
+                     ready_seen));
+    end
+    for (int i = 0; i < 4; i++) begin
+      read_register(TABLE_RDATA0 + 8'(i), rdata_model[i]);
+    end
+  endtask
+
   task automatic run_vectors();
     vector_next = 0;
     vector_checked = 0;
@@ -1103,6 +1248,65 @@ module lin_top_tb;
     if (vector_checked != vector_count) begin
       fail($sformatf("only %0d of %0d vectors were compared with the reference model", vector_checked, vector_count));
     end
+    run_rounding_edges();
+  endtask
+
+  // Filter sums on a rounding edge
+  // Every coefficient is 1023 and the window of one phase adds up to 1536, so that every filter sum of that phase,
+  // with its rounding constant, is exactly 1535 * 1024. Each pair of taps in turn gets two odd samples, so that a
+  // lowest bit lost anywhere in a filter's adder tree lowers its output by one.
+  task automatic run_rounding_edges();
+    logic [383:0] word;
+    int joined [2 * PHASES];
+    logic [191:0] blocks [2];
+    logic [15:0] tune;
+    int base;
+    int targets;
+
+    // Load the word among bypassed blocks
+    // A block held in the SRAM stage during a table access leaves bypassed, so blocks flow until every block in
+    // the pipeline carries the bypass tag.
+    valid_percent = 100;
+    stimulus = RANDOM;
+    apply_control(3'b001);
+    cycles(30);
+    for (int k = 0; k < 16; k++) begin
+      word[24*k +: 24] = {12'h000, 12'h3FF};
+    end
+    for (int sram = 0; sram < 3; sram++) begin
+      table_write(sram, 8'h80, word[128*sram +: 128]);
+    end
+    stimulus = IDLE;
+    apply_control(3'b000);
+    cycles(4);
+
+    // Queue a previous and a current block for every phase and pair of taps
+    base = 1536 / TAPS;
+    targets = 0;
+    for (int first = 0; first < TAPS; first++) begin
+      for (int second = first + 1; second < TAPS; second++) begin
+        for (int phase = 0; phase < PHASES; phase++) begin
+          joined = '{default: 0};
+          for (int j = 0; j < TAPS; j++) begin
+            joined[PHASES + phase - j] = base + (j == first ? 1 : 0) - (j == second ? 1 : 0);
+          end
+          for (int n = 0; n < 2 * PHASES; n++) begin
+            blocks[n / PHASES][12 * (n % PHASES) +: 12] = 12'(joined[n]);
+          end
+          tune = {8'h80, 8'(random32())};
+          directed_blocks.push_back({tune, blocks[0]});
+          directed_blocks.push_back({tune, blocks[1]});
+          targets++;
+        end
+      end
+    end
+
+    stimulus = DIRECTED;
+    while (directed_blocks.size() != 0) begin
+      cycles(1);
+    end
+    flush();
+    $display("[%s] %0d filter windows on a rounding edge", test_name, targets);
   endtask
 
   // Core reset alone in mid-traffic
@@ -1169,6 +1373,12 @@ module lin_top_tb;
     cycles(20);
     table_write(2, 8'h21, table_file[512 + 8'h21]);
     table_read_check(2, 8'h21, table_file[512 + 8'h21]);
+
+    // Table commands across the reset synchronizers
+    write_register(TABLE_ADDR, {22'h0, 2'd1, 8'h21});
+    table_command_sweep(1'b0);
+    table_command_sweep(1'b1);
+    $display("[%s] table commands checked across the assertion and release of rst_n", test_name);
     apply_control(3'b110);
     cycles(150);
     flush();
