@@ -27,12 +27,12 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
-# The core holds the first synthesis's 2,532 um2 of cells at 58%, as 1,459
-# sites by 205 rows, inside a 1.08 um ring for the pins and the row ends. The
-# pins take the long edge, which keeps the window and coefficient registers
-# close to the multipliers that they feed.
-export CORE_AREA = 1.08 1.08 79.866 56.43
-export DIE_AREA = 0 0 80.946 57.51
+# The core holds the first synthesis's 2,532 um2 of cells at 58%, as 925
+# sites by 323 rows, inside a 1.08 um ring for the pins and the row ends. The
+# tile is upright so that the centre row of the top, which is one tile high,
+# holds the 84 um SRAMs upright with their halos.
+export CORE_AREA = 1.08 1.08 51.03 88.29
+export DIE_AREA = 0 0 52.127 89.602
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/tile_pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/tile_pins.tcl
