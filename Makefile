@@ -91,6 +91,7 @@ define layout_picture
 	  timeout 600 xvfb-run -a openroad -no_splash -exit flow/scripts/layout_picture.tcl
 endef
 
-.PHONY: picture-tile-place
-picture-tile-place:
-	$(call layout_picture,build/flow/lin_tile/results/asap7/lin_tile/base/3_place.odb,lin_tile_place,0.13)
+.PHONY: pictures
+pictures:
+	$(call layout_picture,build/flow/lin_tile/results/asap7/lin_tile/base/3_place.odb,lin_tile_place,0.09)
+	cp build/flow/lin_top/lin_top_placed.png runs/pictures/lin_top_place.png

@@ -285,10 +285,11 @@ places.
 The outline follows from the tile. With a tile of width ``W`` and height ``H``,
 10 um channels, 10 um strips on the west, south and north edges and a 14 um
 strip on the east edge, the die is ``4W + 54`` um wide and ``5H + 60`` um high.
-The east strip is wider so that column 3 keeps 10 um from the notch. The plan's
-first figures, a tile of 62 x 88 um, give a die of 302 x 500 um and a notch of
-75.5 x 166.7 um. The outline is fixed at RTL freeze from the tile that the 58%
-starting utilization gives.
+The east strip is wider so that column 3 keeps 10 um from the notch. The
+centre row is one tile high and holds the 84 um SRAMs upright with 2 um halos,
+so a tile must be at least 88 um high. The tile that 58% starting utilization
+gives is 52.127 x 89.602 um, which makes a die of 262.496 x 507.303 um with a
+notch of 65.624 x 169.101 um. The outline is fixed at RTL freeze.
 
 The west strip holds the sample port registers and ``lin_window``. The south
 strip holds the tuning word port registers below the centre. The east strip,

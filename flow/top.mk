@@ -84,7 +84,7 @@ top-place: top-floorplan
 	  $(TOP_ORFS) do-place do-3_6_place_repair_timing && \
 	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_report.tcl RUN_LOG_NAME_STEM=top_place_report && \
-	  TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE=$(TOP_WORK)/lin_top_placed.png QT_QPA_PLATFORM=offscreen \
+	  TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE=$(TOP_WORK)/lin_top_placed.png TOP_PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init $(TOP_SCRIPT_DIR)/top_picture.tcl > $(TOP_WORK)/lin_top_placed.log 2>&1)
 
 # Floorplan and scan targets of the placed top

@@ -3,7 +3,7 @@
 read_db $::env(TOP_PICTURE_ODB)
 
 # Show cells, macros, pins and regions, without the power grid and routing, at
-# about 0.2 um a pixel
+# the resolution given in um a pixel
 set view {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -15,6 +15,6 @@ set view {
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
-  save_image -resolution 0.2 $::env(TOP_PICTURE)
+  save_image -resolution $::env(TOP_PICTURE_RESOLUTION) $::env(TOP_PICTURE)
 }
 gui::show $view false

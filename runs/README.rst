@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run that decided something. Setup is the worst slack at SS
+with 5% OCV and 27 ps of uncertainty; hold is the worst slack at FF. Figures
+before the clock tree are from ideal clocks and estimated wires. Records with
+the reports' own lines, the diagnosis and the fix are linked from the first
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - `lin_tile, wide outline <lin_tile_place.rst>`_
+     - 116fe10
+     - placement
+     - +39.2 ps
+     - 0
+     - -0.4 ps
+     - not run
+     - not run
+     - 2,600 um2 of cells, 80.9 x 57.5 um
+   * - `lin_tile, upright outline <lin_tile_place.rst>`_
+     - d12600d
+     - placement
+     - +40.4 ps
+     - 0
+     - -0.3 ps
+     - not run
+     - not run
+     - 2,608 um2 of cells, 52.1 x 89.6 um
+   * - `lin_top on the upright tile <lin_top_place.rst>`_
+     - d12600d
+     - placement
+     - -1.9 ps
+     - -2.9 ps
+     - not run
+     - not run
+     - not run
+     - die 262.5 x 507.3 um with notch

@@ -9,30 +9,45 @@ table in every cycle. The block is hardened in ASAP7 as 16 instances of
 `lin_tile` and the top `lin_top`, which holds the tiles, three 256x128 SRAMs and
 the shared logic.
 
-![Placed tile](runs/pictures/lin_tile_place.png)
+![Placed top](runs/pictures/lin_top_place.png)
 
 ## Status
 
 Nothing is signed off yet. The RTL of both levels is complete and passes all
-nine bench runs. The tile is placed and meets timing at SS; the top's placement,
-the clock trees, routing, GDS and the full sign-off runs are open. The figures
-below come from the RTL of commit a4cb5ea and the tile flow of commit 116fe10.
+nine bench runs. Both levels are placed at full size with the specification's
+clock, and placed timing at SS is within the 45 ps allowed at this stage. The
+clock trees, routing, GDS, flat timing and the full sign-off runs are open. The
+figures below come from commit d12600d, with the bench as of commit 59c19e0.
+Figures of the top rest on tile views from the placed tile and on the SRAM's
+typical-only timing view, so they are estimates.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 block a cycle | 1.0 | bench `workload` |
 | Tuning word to coefficients | 8 cycles | 6 | bench `sweep` |
 | Bench runs on the RTL | all pass | 9 of 9 | `make bench` |
-| Mutants caught, top | 85% and 70% | 30 of 30, 19 of 20 | `make mutants` |
+| Mutants caught, top | 85% and 70% | 29 of 30, 20 of 20 | `make mutants` |
+| Mutants caught, tile | 85% and 70% | 29 of 30 | `make mutants` |
+| RTL line and branch coverage | 90% | 100% | `make mutants` |
+| Control outputs known after each reset | no X | none | `make reset-check` |
 | Tile cells at synthesis | about 26,000 | 23,507 | [tile placement](runs/lin_tile_place.rst) |
+| Top cells at synthesis | about 17,000 | 17,197 | [top placement](runs/lin_top_place.rst) |
 | Tile starting utilization | 58% | 58.1% | [tile placement](runs/lin_tile_place.rst) |
-| Tile placed setup at SS | within 45 ps of met | +39 ps | [tile placement](runs/lin_tile_place.rst) |
-| Tile SLVT share | 25% max | 0% | [tile placement](runs/lin_tile_place.rst) |
-| Top placed setup at SS | within 45 ps of met | open | |
+| Tile placed setup at SS | within 45 ps of met | +40.4 ps | [tile placement](runs/lin_tile_place.rst) |
+| Top placed setup at SS | within 45 ps of met | -1.9 ps | [top placement](runs/lin_top_place.rst) |
+| SLVT share | 25% max per level | 0% tile, 0% top | placement reports |
+| Channels between tiles | 10 um max | 9.758 to 9.985 um | [top placement](runs/lin_top_place.rst) |
+| Outline | notched, tiles rectangular | tile 52.1 x 89.6 um, die 262.5 x 507.3 um | [top placement](runs/lin_top_place.rst) |
 | Setup and hold, signed off | met at SS and FF | open | |
 | Static IR drop | 3% per rail | open | |
 | Core skew across the hierarchy | 100 ps | open | |
-| Channels between tiles | 10 um | open | |
+| Flat timing across the hierarchy | met | open | |
+
+Two mutants survive and are listed, because no input can make them change an
+output. At the top, bit 0 of one interpolator sum is inverted without a carry,
+and the rounding shift drops that bit. In the tile, a low filter saturation
+returns -8128 instead of -8192, and every filter output at or below -8128
+already saturates its square to 8191 and its cube to -8192.
 
 ## Using the repository
 
@@ -43,7 +58,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: model self-test, bench and design checks at both levels, tile flow through global placement with its checks, early sign-off of both levels |
+| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off |
 | `make model-test` | Self-test of the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | Coverage and mutant runs at both levels |
