@@ -239,7 +239,8 @@ change on a block that it corrects. A ``CONTROL`` write works as follows.
      - ``ring_err``. Nothing changes.
 
 A ring reset sets bypass at the first ``ring_clk`` edge after ``ring_rst_n``
-falls and clears both signs one edge later, while the internal reset is still
+falls. It clears both signs at the first edge before which bypass was already
+set, so one edge later when bypass was clear, while the internal reset is still
 asserted. The core therefore sees bypass set before it sees a sign change.
 
 The core takes bypass and the signs through one two-stage synchronizer for each

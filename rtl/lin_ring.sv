@@ -52,7 +52,6 @@ module lin_ring
   logic                                  active_sync;
   logic                                  core_reset_n_sync;
 
-  logic                                  reset_seen;
   logic                                  clear_pending;
   logic [1:0]                            address_select;
   logic [TABLE_ADDRESS_WIDTH-1:0]        address_word;
@@ -199,14 +198,13 @@ module lin_ring
     end
   end
 
-  // CONTROL signs, cleared one edge after bypass is set
-  always_ff @(posedge ring_clk) begin
-    reset_seen <= !reset_n;
-  end
-
+  // CONTROL signs, cleared once bypass is set
+  // The reset clears the signs only at an edge before which bypass was
+  // already set, also from an unknown power-up state, so the core never sees
+  // a sign change while a block can be corrected.
   always_ff @(posedge ring_clk) begin
     if (!reset_n) begin
-      if (reset_seen) begin
+      if (control_bypass) begin
         control_sign <= '0;
       end
     end else if (control_write && !control_refused) begin
@@ -268,9 +266,11 @@ module lin_ring
   // Check that a sign changes only under bypass
   // Bypass must be set at the edge before the change and still be set after
   // it, so that the core's synchronizers never see a sign change on a block
-  // that is corrected.
+  // that is corrected. The check is off during reset, because $past has no
+  // history from an unknown power-up state; the reset's own order is held by
+  // the sign register's reset condition above.
   property signs_change_under_bypass;
-    @(posedge ring_clk) $changed(control_sign) |-> $past(control_bypass) && control_bypass;
+    @(posedge ring_clk) disable iff (!reset_n) $changed(control_sign) |-> $past(control_bypass) && control_bypass;
   endproperty
 
   assert property (signs_change_under_bypass);
