@@ -46,3 +46,12 @@ column.
      - not run
      - not run
      - die 262.5 x 507.3 um with notch
+   * - `lin_tile sign-off, wide outline <lin_tile_signoff_wide.rst>`_
+     - 116fe10 and tile flow to GDS
+     - GDS, whole sign-off run
+     - +11.1 ps
+     - 0
+     - +6.6 ps
+     - 0
+     - 0
+     - 2,725 um2 of cells, 63.0% after routing
