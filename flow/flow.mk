@@ -23,8 +23,8 @@ TILE_OPENROAD = openroad -exit -no_init -no_splash -threads 8
 TILE_CHECK_FLOORPLAN = $(TILE_OPENROAD) -python $(TILE_ROOT)/scripts/check_floorplan.py
 
 # Settings of the named sections of the configuration, without comments
-tile_section = awk '/^\# (Design|Synthesis|Floorplan|Placement)$$/ {section = $$2} !/^\#/ && NF && section ~ /^($(1))$$/' \
-  $(TILE_CONFIG)
+tile_section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/ {section = substr($$0, 3)} \
+  !/^\#/ && NF && section ~ /^($(1))$$/' $(TILE_CONFIG)
 
 # Hash of a stage's inputs: the hash of the stage before, the settings of its
 # sections as the flow resolves them, and every project file that they name.
@@ -34,7 +34,7 @@ define tile_hash
   cat $(TILE_STAMPS)/$(1).hash 2>/dev/null; \
   $(call tile_section,$(2)); \
   names=$$($(call tile_section,$(2)) | sed -n 's/^export \([A-Z0-9_]*\).*/print-\1/p'); \
-  $(TILE_ORFS) $$names | while read -r name value; do \
+  [ -z "$$names" ] || $(TILE_ORFS) $$names | while read -r name value; do \
     echo "$$name $$value"; \
     for file in $$value; do \
       case $$file in $(TILE_ROOT)/*) cat $$file || echo "missing $$file";; esac; \
@@ -44,8 +44,8 @@ define tile_hash
 } | sha256sum | cut -c1-16
 endef
 
-# Run ORFS targets unless the stage's input hash is that of its result
-# $(1) stage, $(2) stage before, $(3) sections, $(4) result, $(5) ORFS targets, $(6) more lines to hash
+# Run a stage's command unless the stage's input hash is that of its result
+# $(1) stage, $(2) stage before, $(3) sections, $(4) result, $(5) command, $(6) more lines to hash
 define tile_stage
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(TILE_STAMPS)
@@ -55,7 +55,10 @@ define tile_stage
 	else \
 	  echo "lin_tile $(1): running ($$hash)"; \
 	  rm -f $(TILE_STAMPS)/$(1).hash; \
-	  $(TILE_ORFS) $(5) && echo $$hash > $(TILE_STAMPS)/$(1).hash; \
+	  start=$$(date +%s); \
+	  ( $(5) ) || exit 1; \
+	  echo $$hash > $(TILE_STAMPS)/$(1).hash; \
+	  echo "lin_tile $(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
 
@@ -67,21 +70,57 @@ tile_synth_targets := DONT_USE_CELLS='$(TILE_SYNTH_DONT_USE)' do-yosys-canonical
 tile_tools := echo '$(TILE_SYNTH_DONT_USE)'; yosys -V; openroad -version
 tile_gpl_targets := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 tile_place_targets := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc $(call tile_report,3_place)
+tile_cts_targets := do-4_1_cts do-4_cts $(call tile_report,4_cts)
+tile_grt_targets := do-5_1_grt $(call tile_report,5_1_grt)
+tile_final_targets := do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+  do-gds $(call tile_report,6_final)
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-gpl-check tile-check-floorplan tile-early \
-  check-floorplan early check-floorplan-selftest
+# Picture of the routed tile
+TILE_PICTURE := $(TILE_WORK)/lin_tile_routed.png
+tile_picture := klayout -zz -r $(TILE_ROOT)/flow/scripts/tile_picture.py -rd gds=$(TILE_RESULTS)/6_final.gds \
+  -rd picture=$(TILE_PICTURE) > $(TILE_LOGS)/tile_picture.log 2>&1
+
+# Abstract and one Liberty view a corner, each from its own session
+TILE_VIEWS := $(TILE_WORK)/views
+TILE_VIEW_SCRIPT := $(TILE_ROOT)/flow/scripts/tile_views.tcl
+tile_views := for corner in slow fast typical; do \
+    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_VIEW_SCRIPT) RUN_LOG_NAME_STEM=tile_views_$$corner \
+      TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(TILE_VIEWS) || exit 1; \
+  done
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-views \
+  tile-gpl-check tile-check-floorplan tile-early check-floorplan early check-floorplan-selftest
 
 tile-synth:
-	$(call tile_stage,synth,none,Design|Synthesis,$(TILE_RESULTS)/1_synth.odb,$(tile_synth_targets),$(tile_tools))
+	$(call tile_stage,synth,none,Design|Synthesis,$(TILE_RESULTS)/1_synth.odb,$(TILE_ORFS) $(tile_synth_targets),$(tile_tools))
 
 tile-floorplan: tile-synth
-	$(call tile_stage,floorplan,synth,Floorplan,$(TILE_RESULTS)/2_floorplan.odb,do-floorplan)
+	$(call tile_stage,floorplan,synth,Floorplan,$(TILE_RESULTS)/2_floorplan.odb,$(TILE_ORFS) do-floorplan)
 
 tile-gpl: tile-floorplan
-	$(call tile_stage,gpl,floorplan,Placement,$(TILE_RESULTS)/3_3_place_gp.odb,$(tile_gpl_targets))
+	$(call tile_stage,gpl,floorplan,Placement,$(TILE_RESULTS)/3_3_place_gp.odb,$(TILE_ORFS) $(tile_gpl_targets))
 
 tile-place: tile-gpl
-	$(call tile_stage,place,gpl,Placement,$(TILE_RESULTS)/3_place.odb,$(tile_place_targets))
+	$(call tile_stage,place,gpl,Placement,$(TILE_RESULTS)/3_place.odb,$(TILE_ORFS) $(tile_place_targets))
+
+tile-cts: tile-place
+	$(call tile_stage,cts,place,Clock tree,$(TILE_RESULTS)/4_cts.odb,$(TILE_ORFS) $(tile_cts_targets))
+
+# Global routing stops here, so that overflow and timing can be judged before
+# detailed routing starts
+tile-grt: tile-cts
+	$(call tile_stage,grt,cts,Routing,$(TILE_RESULTS)/5_1_grt.odb,$(TILE_ORFS) $(tile_grt_targets))
+
+tile-route: tile-grt
+	$(call tile_stage,route,grt,Routing,$(TILE_RESULTS)/5_2_route.odb,$(TILE_ORFS) do-5_2_route)
+
+tile-final: tile-route
+	$(call tile_stage,final,route,Finishing,$(TILE_RESULTS)/6_final.gds, \
+	  $(TILE_ORFS) $(tile_final_targets) && $(tile_picture),cat $(TILE_ROOT)/flow/scripts/tile_picture.py)
+
+tile-views: tile-final
+	$(call tile_stage,views,final,Views,$(TILE_VIEWS)/lin_tile_typical.lib,$(tile_views), \
+	  cat $(TILE_VIEW_SCRIPT) $(TILE_ROOT)/constraints/lin_tile.func.sdc)
 
 # Constraints, supplies and macros of the globally placed tile, in each mode.
 # The check reads the SDC files in TILE_SDC_DIR, which a bad copy can replace.

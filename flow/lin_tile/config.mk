@@ -42,3 +42,33 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.08
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# Clock tree
+# The tree takes large LVT buffers only, so that its insertion delay stays
+# short against the skew that the top must balance across the tiles. Each of
+# the 24 clock gates heads a subtree of its own, which doubles the levels from
+# the clock pin to the flops.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/tile_cts_setup.tcl
+
+# Port budgets count from the built tree, so the repair runs in POST_CTS_TCL
+# after the constraints are read again. ORFS has unset SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/tile_cts_repair.tcl
+export TILE_REPAIR_SDC = $(PROJECT_DIR)/constraints/lin_tile.func.sdc
+
+# Flat timing at the top reads hold inside a tile up to 6 ps worse than the
+# tile alone, so hold is repaired to 10 ps.
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/tile_grt_repair.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Decap cells placed after routing can break spacing to the wires, so the rows
+# are filled with plain fillers only, in each Vt to match the implant of the
+# cells beside them. The platform appends decap cells, which the override keeps out.
+override FILL_CELLS = $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+export FILL_CELLS
