@@ -55,3 +55,12 @@ column.
      - 0
      - 0
      - 2,725 um2 of cells, 63.0% after routing
+   * - `lin_tile, upright, routed and signed off <lin_tile_route.rst>`_
+     - 74ef553
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +11.5 ps
+     - 0
+     - +6.7 ps
+     - 0
+     - 0
+     - 2,753 um2 of cells, 63.7% after routing

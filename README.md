@@ -13,13 +13,15 @@ the shared logic.
 
 ## Status
 
-Nothing is signed off yet. The RTL of both levels is complete and passes all
-nine bench runs. Both levels are placed at full size with the specification's
-clock, and placed timing at SS is within the 45 ps allowed at this stage. The
-clock trees, routing, GDS, flat timing and the full sign-off runs are open. The
-figures below come from commit d12600d, with the bench as of commit 59c19e0.
-Figures of the top rest on tile views from the placed tile and on the SRAM's
-typical-only timing view, so they are estimates.
+The tile `lin_tile` is signed off at its own level: a whole `signoff` run on the
+routed upright tile of commit 74ef553 gave SIGNOFF PASS. The top `lin_top` is
+placed at full size with the specification's clock, and its placed timing at SS
+is within the 45 ps allowed at that stage. The top's clock tree, routing, GDS
+and sign-off, flat timing across the hierarchy, the cross-hierarchy skew and the
+scan shift simulation are open, so the design as a whole is not signed off.
+The RTL of both levels passes all nine bench runs. Figures of the top rest on
+tile views from the placed tile and on the SRAM's typical-only timing view, so
+they are estimates. The figures below come from commit 74ef553.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -34,12 +36,16 @@ typical-only timing view, so they are estimates.
 | Top cells at synthesis | about 17,000 | 17,197 | [top placement](runs/lin_top_place.rst) |
 | Tile starting utilization | 58% | 58.1% | [tile placement](runs/lin_tile_place.rst) |
 | Tile placed setup at SS | within 45 ps of met | +40.4 ps | [tile placement](runs/lin_tile_place.rst) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | [tile routing](runs/lin_tile_route.rst) |
+| Tile setup at SS, hold at FF, extracted | met | +11.5 ps, +6.7 ps | [tile routing](runs/lin_tile_route.rst) |
+| Tile static IR drop | 1% of the 3% | 0.32% | [tile routing](runs/lin_tile_route.rst) |
+| Tile clock insertion at SS, skew | allows 100 ps across the hierarchy | 173.8 ps mean, 26 ps | [tile routing](runs/lin_tile_route.rst) |
 | Top placed setup at SS | within 45 ps of met | -1.9 ps | [top placement](runs/lin_top_place.rst) |
-| SLVT share | 25% max per level | 0% tile, 0% top | placement reports |
+| SLVT share | 25% max per level | 1.0% tile routed, 0% top placed | stage reports |
 | Channels between tiles | 10 um max | 9.758 to 9.985 um | [top placement](runs/lin_top_place.rst) |
 | Outline | notched, tiles rectangular | tile 52.1 x 89.6 um, die 262.5 x 507.3 um | [top placement](runs/lin_top_place.rst) |
-| Setup and hold, signed off | met at SS and FF | open | |
-| Static IR drop | 3% per rail | open | |
+| Top setup and hold, signed off | met at SS and FF | open | |
+| Top static IR drop | 2% of the 3% | open | |
 | Core skew across the hierarchy | 100 ps | open | |
 | Flat timing across the hierarchy | met | open | |
 
@@ -63,6 +69,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | Coverage and mutant runs at both levels |
 | `make tile-place` | `lin_tile` through synthesis, floorplan, scan and placement |
+| `make tile-views` | `lin_tile` through clock tree, routing and GDS, and its abstract and Liberty views |
 | `make top-place` | `lin_top` through placement, with the tile as a macro |
 
 Builds go to `build/`. The test command of this repository is `make test`,
