@@ -313,3 +313,37 @@ target of 3% per rail is shared out: 1% inside the tile, from its M6 pins, and
 each. In the top's analysis each tile draws the power of its own sign-off run
 with the sustained workload's activity, applied at its M6 supply pins, and the
 check fails if a tile's power is zero.
+
+Verification
+------------
+
+The testbench ``tb/lin_top_tb.sv`` checks every valid output against its own
+scoreboard and, for fixed stimulus, against the reference model's vectors. The
+tile is tested where it stands in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or check
+     - What it shows
+   * - ``workload``
+     - one block a cycle, sustained, and the activity for power
+   * - ``sweep``
+     - a tuning word that changes every cycle, and its latency
+   * - ``gaps``, two seeds
+     - 30% of blocks dropped, bit-exact, constant latency in blocks
+   * - ``bypass``
+     - table loading and read-back, a load before the first block, a reload
+       with fewer ones, refusals, and the single switch point in its window
+   * - ``saturation``
+     - both signs and saturation at every rounding
+   * - ``core_reset``, ``ring_reset``
+     - each reset alone in mid-traffic with signs 11, and an access at the
+       first edge after each reset ends
+   * - ``sign_switch``
+     - a write that changes the signs and clears bypass
+   * - ``make reset-check``
+     - no unknown control output after each reset, in a four-state simulator
+   * - top ``ir`` check (not built yet)
+     - each tile loads the top's grid with the power of its own sign-off run,
+       and a tile of zero power fails the check
