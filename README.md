@@ -57,7 +57,7 @@ already saturates its square to 8191 and its cube to -8192.
 
 ## Using the repository
 
-You need the tools of the `chip` machine: OpenROAD-flow-scripts with the asap7
+You need OpenROAD-flow-scripts with the asap7
 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator 5,
 Icarus Verilog, Python 3, and the sign-off command `signoff`, which judges every
 level. Only SIGNOFF PASS from `signoff` counts as signed off.
