@@ -267,9 +267,11 @@ dict for {name count} $counts {
   utl::info FLW 961 "Tap $name: $count sinks"
 }
 
-# Double width and spacing on the trunk and the H-tree, which carry the clock
-# across the die
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Double spacing on the trunk and the H-tree, which carry the clock across the
+# die. Double width left non-rectangular shapes where the wide wires met their
+# vias: 114 of the 126 violations left after five rounds of detailed routing
+# were the rule that allows only rectangles, all on these nets.
+create_ndr -name clock_trunk -spacing {*2} -width {*1}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
