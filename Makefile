@@ -116,9 +116,10 @@ pictures:
 	$(call layout_picture,build/flow/lin_tile/results/asap7/lin_tile/base/3_place.odb,lin_tile_place,0.09)
 	cp build/flow/lin_top/lin_top_placed.png runs/pictures/lin_top_place.png
 
-# Every level from a clean checkout to GDS, sign-off of the tile and then the
-# top, the project's own checks, and the hand-off views. Every step runs, and
-# the target fails at the end if any of them failed.
+# Every level from a clean checkout to GDS with its text views, which sign-off
+# compares with release/, sign-off of the tile and then the top, the project's
+# own checks, and the hand-off of both levels. Every step runs, and the target
+# fails at the end if any of them failed.
 SIGNOFF_CHECKS := reset-check check-targets scan-shift scan-shift-self-test flat-timing clock-skew flat-timing-self-test
 
 .PHONY: signoff signoff-tile signoff-top
@@ -131,7 +132,7 @@ signoff-top: top-final top-bumps-check
 
 signoff:
 	@failed=""; \
-	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS) handoff handoff-check handoff-check-self-test; do \
+	for step in handoff-views signoff-tile signoff-top $(SIGNOFF_CHECKS) handoff handoff-check handoff-check-self-test; do \
 	  echo "== signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

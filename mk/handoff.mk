@@ -9,20 +9,21 @@ TILE_SIGNOFF_RUN := $(CURDIR)/build/signoff/lin_tile.full
 SRAM_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 # Stand-alone SDC of each mode, written from the committed one on the routed
-# database with sign-off's parasitics. $(1) ORFS command, $(2) level,
-# $(3) database, $(4) sign-off run, $(5) views folder, $(6) macro Liberty a corner
+# database with the flow's own extraction, so that it needs no sign-off run.
+# $(1) ORFS command, $(2) level, $(3) database, $(4) SPEF, $(5) views folder,
+# $(6) macro Liberty a corner
 define standalone_sdc
 	for mode in func shift; do \
 	  rm -f $(5)/$(2).$$mode.sdc; \
 	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/standalone_sdc.tcl RUN_LOG_NAME_STEM=standalone_sdc_$$mode \
 	    SDC_LEVEL=$(2) SDC_MODE=$$mode SDC_SOURCE=$(CURDIR)/constraints/$(2).$$mode.sdc \
-	    SDC_OUTPUT=$(5)/$(2).$$mode.sdc SDC_ODB=$(3) SDC_SPEF=$(4)/parasitics/SS.spef \
+	    SDC_OUTPUT=$(5)/$(2).$$mode.sdc SDC_ODB=$(3) SDC_SPEF=$(4) \
 	    SDC_EXTRA_LIBS='$(6)' || exit 1; \
 	  [ -s $(5)/$(2).$$mode.sdc ] || { echo "$(2): no stand-alone $$mode SDC"; exit 1; }; \
 	done
 endef
 
-.PHONY: top-handoff-views tile-handoff-views handoff handoff-check handoff-check-self-test release
+.PHONY: top-handoff-views tile-handoff-views handoff-views handoff handoff-check handoff-check-self-test release
 
 # Liberty a corner and the abstract, each corner in its own session, then the
 # stand-alone SDCs
@@ -32,23 +33,29 @@ top-handoff-views: top-final
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=top_views_$$corner \
 	    TOP_HANDOFF_CORNER=$$corner TOP_HANDOFF_VIEWS=$(TOP_HANDOFF_VIEWS) || exit 1; \
 	done
-	@$(call standalone_sdc,$(TOP_ORFS),lin_top,$(TOP_RESULTS)/6_final.odb,$(TOP_SIGNOFF_RUN),$(TOP_HANDOFF_VIEWS), \
+	@$(call standalone_sdc,$(TOP_ORFS),lin_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_HANDOFF_VIEWS), \
 	  $(foreach corner,slow fast typical,$(corner) {$(SRAM_LIBERTY) $(TOP_VIEW_DIR)/lin_tile_$(corner).lib}))
 
 # The tile's abstract and Liberty come from tile-views
 tile-handoff-views: tile-views
 	@mkdir -p $(TILE_HANDOFF_VIEWS)
-	@$(call standalone_sdc,$(TILE_ORFS),lin_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_SIGNOFF_RUN),$(TILE_HANDOFF_VIEWS), \
+	@$(call standalone_sdc,$(TILE_ORFS),lin_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,$(TILE_HANDOFF_VIEWS), \
 	  slow {} fast {} typical {})
+
+HANDOFF_LEVELS = --tile-results $(TILE_RESULTS) --tile-views $(TILE_VIEWS) --tile-sdc $(TILE_HANDOFF_VIEWS) \
+  --top-results $(TOP_RESULTS) --top-views $(TOP_HANDOFF_VIEWS) --top-sdc $(TOP_HANDOFF_VIEWS)
+
+# The text views of both levels (abstract, Liberty a corner, stand-alone SDC),
+# which sign-off compares with release/ under [[rebuilt]]. They need no
+# sign-off run, so they stand in build/handoff before sign-off starts.
+handoff-views: tile-handoff-views top-handoff-views
+	$(PYTHON) scripts/handoff_views.py views --out $(HANDOFF) $(HANDOFF_LEVELS)
 
 # Every view of both levels with the manifest. The databases must be the ones
 # that the sign-off runs judged, whose parasitics are handed off.
-handoff: tile-handoff-views top-handoff-views
-	$(PYTHON) scripts/handoff_views.py collect --out $(HANDOFF) --bumps signoff/lin_top.bumps.toml \
-	  --tile-results $(TILE_RESULTS) --tile-views $(TILE_VIEWS) --tile-sdc $(TILE_HANDOFF_VIEWS) \
-	  --tile-signoff $(TILE_SIGNOFF_RUN) \
-	  --top-results $(TOP_RESULTS) --top-views $(TOP_HANDOFF_VIEWS) --top-sdc $(TOP_HANDOFF_VIEWS) \
-	  --top-signoff $(TOP_SIGNOFF_RUN)
+handoff: handoff-views
+	$(PYTHON) scripts/handoff_views.py collect --out $(HANDOFF) --bumps signoff/lin_top.bumps.toml $(HANDOFF_LEVELS) \
+	  --tile-signoff $(TILE_SIGNOFF_RUN) --top-signoff $(TOP_SIGNOFF_RUN)
 	@ls -l $(HANDOFF)/*
 
 # Checks of the top's views as they stand in build/handoff, without building them

@@ -77,17 +77,42 @@ def copy(source, target, header=""):
     say(f"{target} from {source}")
 
 
-def collect(arguments):
-    levels = [
-        ("lin_tile", arguments.tile_results, arguments.tile_views, arguments.tile_sdc, arguments.tile_signoff,
-         "flow/scripts/tile_views.tcl", "tile-final", "tile-views"),
-        ("lin_top", arguments.top_results, arguments.top_views, arguments.top_sdc, arguments.top_signoff,
-         "flow/scripts/top_views.tcl", "top-final", "top-handoff-views"),
+def levels_of(arguments):
+    return [
+        ("lin_tile", arguments.tile_results, arguments.tile_views, arguments.tile_sdc,
+         getattr(arguments, "tile_signoff", None), "flow/scripts/tile_views.tcl", "tile-final", "tile-views"),
+        ("lin_top", arguments.top_results, arguments.top_views, arguments.top_sdc,
+         getattr(arguments, "top_signoff", None), "flow/scripts/top_views.tcl", "top-final", "top-handoff-views"),
     ]
+
+
+def text_views(level, views, sdc, generator):
+    """Each text view that a chip team integrates against: (source, name, corner, view, header)"""
+    entries = [(Path(views) / f"{level}.lef", f"{level}.lef", "all", "LEF abstract",
+                HEADER_LEF.format(level=level, generator=generator))]
+    for corner, label in CORNERS.items():
+        entries.append((Path(views) / f"{level}_{corner}.lib", f"{level}_{corner}.lib", label, "Liberty",
+                        HEADER_LIBERTY.format(level=level, corner=label, generator=generator)))
+    for mode in MODES:
+        entries.append((Path(sdc) / f"{level}.{mode}.sdc", f"{level}.{mode}.sdc", "all",
+                        f"SDC, {mode} mode, stand-alone", ""))
+    return entries
+
+
+def views(arguments):
+    """The text views alone, which need no sign-off run, so that sign-off can compare them with release/"""
+    out = Path(arguments.out)
+    for level, results, level_views, sdc, signoff, generator, final_stage, view_stage in levels_of(arguments):
+        for source, name, corner, view, header in text_views(level, level_views, sdc, generator):
+            copy(source, out / level / name, header)
+
+
+def collect(arguments):
+    levels = levels_of(arguments)
 
     # Refuse a database that sign-off has not judged, before anything is removed
     judgements = {}
-    for level, results, views, sdc, signoff, *generators in levels:
+    for level, results, level_views, sdc, signoff, *generators in levels:
         judgements[level] = signoff_run(level, signoff, results)
         say(f"{level}: database judged by {judgements[level]}")
 
@@ -96,7 +121,7 @@ def collect(arguments):
         shutil.rmtree(out)
     head = commit()
     entries = []
-    for level, results, views, sdc, signoff, generator, final_stage, view_stage in levels:
+    for level, results, level_views, sdc, signoff, generator, final_stage, view_stage in levels:
         judged = judgements[level]
 
         def add(source, name, corner, view, run, header=""):
@@ -115,14 +140,9 @@ def collect(arguments):
             add(Path(signoff) / "parasitics" / f"{label}.spef", f"{level}_{corner}.spef", label,
                 "SPEF, extracted by sign-off", f"signoff run {Path(signoff).name}")
         # Abstract, timing models and stand-alone constraints
-        add(Path(views) / f"{level}.lef", f"{level}.lef", "all", "LEF abstract", f"make {view_stage}",
-            HEADER_LEF.format(level=level, generator=generator))
-        for corner, label in CORNERS.items():
-            add(Path(views) / f"{level}_{corner}.lib", f"{level}_{corner}.lib", label, "Liberty", f"make {view_stage}",
-                HEADER_LIBERTY.format(level=level, corner=label, generator=generator))
-        for mode in MODES:
-            add(Path(sdc) / f"{level}.{mode}.sdc", f"{level}.{mode}.sdc", "all",
-                f"SDC, {mode} mode, stand-alone", "scripts/standalone_sdc.tcl in make handoff")
+        for source, name, corner, view, header in text_views(level, level_views, sdc, generator):
+            run = f"make {view_stage}" if header else "scripts/standalone_sdc.tcl in make handoff-views"
+            add(source, name, corner, view, run, header)
 
     # Bump map of the top's supplies
     target = out / "lin_top" / "lin_top.bumps.toml"
@@ -168,19 +188,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     gather = commands.add_parser("collect")
-    gather.add_argument("--out", required=True)
+    text = commands.add_parser("views")
+    for parser_ in (gather, text):
+        parser_.add_argument("--out", required=True)
+        for level in ("tile", "top"):
+            for part in ("results", "views", "sdc"):
+                parser_.add_argument(f"--{level}-{part}", required=True)
     for level in ("tile", "top"):
-        for part in ("results", "views", "sdc", "signoff"):
-            gather.add_argument(f"--{level}-{part}", required=True)
+        gather.add_argument(f"--{level}-signoff", required=True)
     gather.add_argument("--bumps", required=True)
     publish = commands.add_parser("release")
     publish.add_argument("--handoff", required=True)
     publish.add_argument("--release", required=True)
     arguments = parser.parse_args()
-    if arguments.command == "collect":
-        collect(arguments)
-    else:
-        release(arguments)
+    {"collect": collect, "views": views, "release": release}[arguments.command](arguments)
     return 0
 
 

@@ -98,6 +98,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make flat-timing` | Flat timing of the top with every tile's netlist and parasitics at its instance |
 | `make clock-skew` | Core clock skew over the registers of the top and all 16 tiles, from flat arrivals |
 | `make check-targets` | SLVT share, tile utilization, channels and tuning-word latency |
+| `make handoff-views` | The text views of both levels (abstract, Liberty a corner, stand-alone constraints) in `build/handoff`, which need no sign-off run |
 | `make handoff` | GDS, abstract, Liberty, netlist, parasitics a corner, stand-alone constraints, bump map and a manifest of both levels in `build/handoff` |
 | `make handoff-check` | Checks the top's hand-off LEF, Liberty and SDC against the RTL's ports, the frozen outline, the pin edges and the budgets (`handoff-check-self-test` plants faults) |
 | `make release` | Copies the text views and the manifest from `build/handoff` into `release/` |
