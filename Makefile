@@ -118,8 +118,10 @@ pictures:
 
 # Every level from a clean checkout to GDS with its text views, which sign-off
 # compares with release/, sign-off of the tile and then the top, the project's
-# own checks, and the hand-off of both levels. Every step runs, and the target
-# fails at the end if any of them failed.
+# own checks, and the hand-off of both levels. The tile's sign-off runs beside
+# the top's flow, which needs only the tile's views, so that the two together
+# use about 14 of the 15 cores. Every step runs, and the target fails at the
+# end if any of them failed.
 SIGNOFF_CHECKS := reset-check check-targets scan-shift scan-shift-self-test flat-timing clock-skew flat-timing-self-test
 
 .PHONY: signoff signoff-tile signoff-top
@@ -131,8 +133,18 @@ signoff-top: top-final top-bumps-check
 	$(SIGNOFF) run signoff/lin_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/lin_top.full
 
 signoff:
-	@failed=""; \
-	for step in handoff-views signoff-tile signoff-top $(SIGNOFF_CHECKS) handoff handoff-check handoff-check-self-test; do \
+	@failed=""; mkdir -p build; \
+	echo "== signoff: tile-views"; \
+	$(MAKE) --no-print-directory tile-views || failed="$$failed tile-views"; \
+	echo "== signoff: signoff-tile and tile-handoff-views, beside top-handoff-views"; \
+	{ $(MAKE) --no-print-directory signoff-tile > build/signoff-tile.log 2>&1; echo $$? > build/signoff-tile.rc; \
+	  $(MAKE) --no-print-directory tile-handoff-views >> build/signoff-tile.log 2>&1; echo $$? >> build/signoff-tile.rc; } & \
+	tile=$$!; \
+	$(MAKE) --no-print-directory top-handoff-views || failed="$$failed top-handoff-views"; \
+	wait $$tile; cat build/signoff-tile.log; \
+	[ "$$(sed -n 1p build/signoff-tile.rc)" = 0 ] || failed="$$failed signoff-tile"; \
+	[ "$$(sed -n 2p build/signoff-tile.rc)" = 0 ] || failed="$$failed tile-handoff-views"; \
+	for step in handoff-views signoff-top $(SIGNOFF_CHECKS) handoff handoff-check handoff-check-self-test; do \
 	  echo "== signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
