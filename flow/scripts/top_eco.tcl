@@ -93,10 +93,33 @@ utl::info FLW 970 "ECO: $changed nets to route again"
 # Let the detailed router clear what the incremental pass leaves over
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route the changed nets with the stock arguments
+# Route the changed nets with the stock arguments. The router can stop with
+# DRT-1231 on a pin of a net that kept its wires, next to a new cell: drop
+# that net's wires too and route again.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -droute_end_iter 64 -verbose 1]
-detailed_route {*}$arguments
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$message ne "DRT-1231" || $attempt == 4} {
+    error $message
+  }
+  set released 0
+  foreach {match name} [regexp -all -inline -- {Pin (\S+) does not have access point} $output] {
+    set pin [sta::find_pin $name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr released
+  }
+  if {$released == 0} {
+    error "ECO: DRT-1231 named no pin on a routed net"
+  }
+  utl::info FLW 974 "ECO: $released more nets to route again after DRT-1231, attempt [expr {$attempt + 1}]"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "ECO: design has unrouted nets"
