@@ -131,7 +131,7 @@ top-route: top-grt
 # route.
 top-eco: top-route
 	$(call top_stage,top-eco,$(TOP_STAMPS)/top-route $(TOP_SCRIPT_DIR)/top_eco.tcl,Finishing,$(TOP_RESULTS)/5_3_eco.odb, \
-	  timeout 5400 $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=5_3_eco)
+	  timeout 5400 env $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=5_3_eco)
 
 # Fill, final report, GDS with the tiles' layout merged in, and a picture
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/top-eco $(TOP_SCRIPT_DIR)/top_fill.tcl $(TOP_SCRIPT_DIR)/top_final_setup.tcl \
