@@ -2,10 +2,14 @@
 
 # Placement parasitics take a clock wire straight across a tile, where the
 # route must go round it in a channel. Some leaves then reach registers with a
-# slow edge (up to 400 ps at SS). Give the sinks of each such leaf that have a
-# slow edge a buffer of their own at their centre, and repeat once.
+# slow edge (up to 400 ps at SS). Give the slow sinks of each such leaf a copy
+# of the leaf buffer at their centre, fed from the leaf buffer's own input, so
+# that they stay at the depth of the rest. A buffer in series with them made
+# them up to 38 ps later than every other register. Where the leaf's driver is
+# a clock gate, the slow sinks get a BUFx12 in series instead. Repeat once.
 set slew_limit 80.0
-set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 for {set round 1} {$round <= 2} {incr round} {
   set slow {}
@@ -20,7 +24,11 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
 
+  # Open the incremental routing before the netlist changes, so that the
+  # global router knows the new nets when the placer moves their cells
+  global_route -start_incremental
   set count 0
+  set copies 0
   dict for {net pins} $slow {
     set x 0.0
     set y 0.0
@@ -31,10 +39,44 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set x [expr {$x / [llength $pins]}]
     set y [expr {$y / [llength $pins]}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $net] -load_pins $pins \
-      -location [list $x $y] -buffer_name clock_leaf_${round}_$count -net_name clock_leaf_${round}_$count
+    set name clock_leaf_${round}_$count
     incr count
+
+    # Find the leaf's driver and its input
+    set driver ""
+    foreach term [[$block findNet $net] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    set input "NULL"
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $net] -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name $name
+      continue
+    }
+
+    # Copy the leaf buffer beside the slow sinks and move them onto it
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    [$copy findITerm A] connect [$input getNet]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $copy setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $copy setPlacementStatus PLACED
+    incr copies
   }
-  utl::info FLW 985 "Round $round: [llength [concat {*}[dict values $slow]]] slow clock pins on $count leaves, one buffer each"
-  top_update_parasitics
+  global_connect
+  utl::info FLW 985 "Round $round: [llength [concat {*}[dict values $slow]]] slow clock pins on $count leaves, $copies leaf buffers copied"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_leaves.rpt
+  estimate_parasitics -global_routing
 }
