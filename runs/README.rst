@@ -127,3 +127,12 @@ column.
      - 0
      - not run
      - 27,120 cells, registers 480 to 517 ps at SS
+   * - `lin_top rebuilt on the planned tree with double spacing <lin_top_closure.rst>`_
+     - 9d7fbf2
+     - detailed route, not finished
+     - +17.7 ps
+     - 0
+     - +19.4 ps
+     - 0
+     - 7,316 after the first pass
+     - 27,354 cells, top registers 546 to 628 ps at SS on the global routes

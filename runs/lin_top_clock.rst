@@ -113,53 +113,73 @@ runs:
 * Each clock gate is split by the taps of its registers, and each part is
   placed in the middle of its own registers. The 37 gates became 90, so that
   a gated branch stays within one region.
-* The trunk and the H-tree nets have double width and spacing, and clock nets
-  route on M4 to M7.
+* The trunk and the H-tree nets have double spacing at the layers' own width,
+  and clock nets route on M4 to M7. The first build gave them double width as
+  well, and 114 of the 126 violations that five passes of detailed routing
+  left on it were the rule that allows only rectangles, all where those wide
+  wires met their vias.
 * The tree builder works below the taps and gates only. The balancing then
   delays whole taps by a chain at their input before single branches.
 
 Figures at SS from the stage reports, on placement parasitics up to the clock
-tree and on the global routes after it:
+tree and on the global routes after it. The planned tree with double width
+was built on the flow of commit 52ba277, and with double spacing only on the
+build of commit 9d7fbf2:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Stock tree, balanced
-     - Planned tree
+     - Planned tree, double width
+     - Planned tree, double spacing
    * - Branch means after balancing
      - 599.8 to 624.3 ps (83 branches)
      - 485.2 to 515.9 ps (147 branches)
+     - 535.7 to 566.7 ps (147 branches)
    * - Top registers after repair
      - 583.5 to 641.3 ps, mean 611.1
      - 480.3 to 516.6 ps, mean 496.9
+     - 530.8 to 569.1 ps, mean 549.0
    * - Tile clock pins
      - not recorded
      - 330.6 to 359.8 ps
+     - 380.4 to 410.6 ps
    * - Tile registers from the view
      - 582.9 to 644.4 ps
      - 466.6 to 536.0 ps
+     - 516.3 to 586.8 ps
    * - Delay buffers of the balancing
      - 231
      - 259
+     - 263
    * - Slow clock pins mended on the global routes
      - 120 on 18 leaves
      - 4 on 1 leaf
+     - 9 on 1 leaf, in two rounds
    * - Setup and hold on the global routes before repair
      - -173.9 ps, -95.7 ps
      - -153.3 ps, -18.4 ps
+     - -131.7 ps, -18.4 ps
+   * - Top registers after the repair on the global routes
+     - not recorded
+     - not recorded
+     - 530.7 to 601.1 ps, mean 549.1
    * - Hold buffers at the clock tree and on the global routes
      - not recorded, 1,116
      - 1,734, 2,238
+     - 1,959, 2,255
 
-The hold repair on the global routes now keeps a margin of 20 ps (10 ps
-before), which accounts for most of its buffers: its worst slack before repair
-was -18.4 ps, and 2,484 endpoints lay under the margin.
+Single-width wires on the trunk and the H-tree added about 50 ps to every
+insertion delay, since the tile pins moved from 331 to 360 ps to 380 to 411
+ps. The spread did not change. The balancing's last rounds also moved the
+latest branch from 545.5 to 566.7 ps, so that its target was not held. The
+cause has not been traced.
 
-The clock tree stage took 4 minutes and the global routes with their repair 49
-minutes at 8 threads, most of it in the hold repair. Detailed routing of this
-database ended its first pass with 8,276 violations, against 4,047 on the
-stock tree's database, and was still in its third pass 130 minutes after it
-started, the first half hour of it beside a second routing run on the same
-machine. Its result, the ECO and the extracted figures have not been
-judged yet.
+The hold repair on the global routes keeps a margin of 20 ps, which accounts
+for most of its buffers: on the double-spacing build its worst slack before
+repair was -18.4 ps.
+
+On that build the clock tree stage took 4 minutes and the global routes with
+their repair 55 minutes at 8 threads, most of it in the hold repair. Its
+detailed routing and extraction are recorded in ``runs/lin_top_closure.rst``.

@@ -19,21 +19,30 @@ um, and the die is 262.496 x 507.303 um with its northeast notch of 65.624 x
 169.101 um. Later changes go to the flow and its scripts only.
 
 Both levels are routed to GDS, and a whole `signoff` run has been made on each,
-in both modes. The tile is signed off: its run on the views of commit cfa475c
-gave SIGNOFF PASS. The top is not signed off. Its open items stand in
-`signoff/pending` with their figures, and are summed up below. The top's
-routed figures in the table come from the build of commit 977c682 with the RTL
-of commit 38f0c34, recorded in [top routing](runs/lin_top_route.rst). Since
-then the top's flow has a planned clock tree, buffered scan ports, a denser M8
-grid, repair against the tiles' input edge limit, and a timing ECO that the
-finishing stages read ([clock tree](runs/lin_top_clock.rst),
-[inter-tile nets](runs/lin_top_nets.rst)). That flow has been taken through
-global routing, where setup stood at +21.0 ps and hold at +19.4 ps on the
-global routes with no overflow; its routed database has not been judged yet.
-Figures from the top's own run rest on the tile's Liberty views and on the
-SRAM's typical-only timing view, so they are estimates. Flat timing, which
-reads every tile's netlist and parasitics, gives the figures that include the
-inside of the tiles.
+in both modes. The tile is signed off: its whole run on the build of commit
+9d7fbf2 gave SIGNOFF PASS with the figures below, the same as on every build
+since commit cfa475c. The tile's flow now also balances its gated clock
+subtrees, which narrows the spread of its registers' clock arrivals from 26.0
+to 17.1 ps at SS, and that tile passed a whole run of its own
+([tile clock balancing](runs/lin_tile_clock_balance.rst)). The top has not
+been built on the balanced tile yet.
+
+The top is not signed off. Its open items stand in `signoff/pending` with
+their figures. The top's routed figures in the table come from the build of
+commit 977c682 with the RTL of commit 38f0c34, recorded in
+[top routing](runs/lin_top_route.rst). Since then the top's flow has a planned
+clock tree, buffered scan ports, a denser M8 grid, repair against the tiles'
+input edge limit, and a timing ECO that the finishing stages read
+([clock tree](runs/lin_top_clock.rst), [inter-tile nets](runs/lin_top_nets.rst)).
+On the build of commit 9d7fbf2 that flow stood at +17.7 ps setup at SS and
++19.4 ps hold at FF on the global routes with no overflow, and no tile input
+over 196 ps of edge, against 1,427 over 320 ps before
+([closure](runs/lin_top_closure.rst)). Its detailed routing had not finished
+when the build stopped, so its routed database has not been judged. Figures
+from the top's own run rest on the tile's Liberty views and on the SRAM's
+typical-only timing view, so they are estimates. Flat timing, which reads
+every tile's netlist and parasitics, gives the figures that include the inside
+of the tiles.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -93,7 +102,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make top-grt` | `lin_top` through the planned clock tree and global routing with its repair, on the routed tile's views |
 | `make top-final` | `lin_top` through detailed routing, the timing ECO, fill and GDS |
 | `make top-eco` | Timing ECO on the extracted routes of the top, which legalizes only new and resized cells and routes only the nets they touch |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff` on each (tile first), the project's own checks below with their self-tests, and the hand-off views with their checks. It takes about six hours at 8 threads, most of it in the top's repair on the global routes and its detailed routing |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff` on each (the tile's beside the top's flow), the project's own checks below with their self-tests, and the hand-off views with their checks. It takes more than six hours at 8 threads, most of it in the top's repair on the global routes and its detailed routing, which alone ran over two hours on the last build |
 | `make scan-shift` | Flushes a pattern through every scan chain of both routed netlists (`scan-shift-self-test` cuts one) |
 | `make flat-timing` | Flat timing of the top with every tile's netlist and parasitics at its instance |
 | `make clock-skew` | Core clock skew over the registers of the top and all 16 tiles, from flat arrivals |
