@@ -104,7 +104,8 @@ tile-place: tile-gpl
 	$(call tile_stage,place,gpl,Placement,$(TILE_RESULTS)/3_place.odb,$(TILE_ORFS) $(tile_place_targets))
 
 tile-cts: tile-place
-	$(call tile_stage,cts,place,Clock tree,$(TILE_RESULTS)/4_cts.odb,$(TILE_ORFS) $(tile_cts_targets))
+	$(call tile_stage,cts,place,Clock tree,$(TILE_RESULTS)/4_cts.odb,$(TILE_ORFS) $(tile_cts_targets), \
+	  cat $(TILE_ROOT)/flow/scripts/clock_balance_procs.tcl $(TILE_ROOT)/flow/scripts/tile_clock_balance.tcl)
 
 # Global routing stops here, so that overflow and timing can be judged before
 # detailed routing starts

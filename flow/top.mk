@@ -106,7 +106,7 @@ top-place: top-floorplan
 TOP_STAGE_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report \
   TOP_REPORT_STAGE=$(1)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/top-place $(addprefix $(TOP_SCRIPT_DIR)/,top_cts_setup.tcl top_clock_tree.tcl top_cts_repair.tcl \
-  top_clock_balance.tcl top_stage_report.tcl)
+  top_clock_balance.tcl clock_balance_procs.tcl top_stage_report.tcl)
 
 top-cts: top-place
 	$(call top_stage,top-cts,$(TOP_CTS_INPUTS),Routing,$(TOP_RESULTS)/4_cts.odb, \

@@ -58,6 +58,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/tile_cts_repair.tcl
 export TILE_REPAIR_SDC = $(PROJECT_DIR)/constraints/lin_tile.func.sdc
 
+# The repair hook first delays the early gated subtrees, so that the budgets
+# and the repair see the balanced tree.
+export TILE_CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/scripts/tile_clock_balance.tcl
+
 # Flat timing at the top reads hold inside a tile up to 6 ps worse than the
 # tile alone, so hold is repaired to 10 ps.
 export HOLD_SLACK_MARGIN = 10
