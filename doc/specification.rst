@@ -211,14 +211,18 @@ Clock trees
 
 Each level's tree is built by the flow from large LVT buffers, with the
 clock wires estimated on M5. In the tile every clock gate heads a subtree of its
-own, and the tree inside the tile takes 136 to 176 ps at SS. The top's tree
-builder sees each tile as a sink with that insertion delay, and puts the tiles
-and the top's clock gates on one tree and the free registers on another.
-Left at that, whole gated branches of the top arrived up to 130 ps apart. The
-flow therefore measures, after the tree is built, the mean arrival at the
-registers of each branch (a clock gate, a free leaf buffer or a tile, counting
-the tile's mean inside delay) and delays every early branch at its root by
-small buffers until it is within 10 ps of the latest branch.
+own. The tree builder balances the 24 gates as plain sinks, and leaves whole
+subtrees up to 23 ps apart at SS. The flow therefore gives every gate's clock
+pin a delay buffer once the tree is built, and chooses its cell (LVT, RVT or
+SLVT, 6 to 29 ps at SS) so that the latest register of each subtree meets one
+target at SS and at FF. The tree inside the tile then takes 154 to 184 ps at
+SS. The top's tree builder sees each tile as a sink with that insertion delay,
+and puts the tiles and the top's clock gates on one tree and the free
+registers on another. Left at that, whole gated branches of the top arrived up
+to 130 ps apart. The flow therefore measures, after the tree is built, the
+mean arrival at the registers of each branch (a clock gate, a free leaf buffer
+or a tile, counting the tile's mean inside delay) and delays every early branch
+at its root by small buffers until it is within 10 ps of the latest branch.
 
 The SRAMs are taken off the clock before the tree is built and joined afterwards
 to the leaf that clocks the held address register beside them. Otherwise the

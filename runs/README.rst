@@ -136,3 +136,12 @@ column.
      - 0
      - 7,316 after the first pass
      - 27,354 cells, top registers 546 to 628 ps at SS on the global routes
+   * - `lin_tile, gated subtrees balanced, signed off <lin_tile_clock_balance.rst>`_
+     - 7801faf
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +11.2 ps
+     - 0
+     - +7.9 ps
+     - 0
+     - 0
+     - 2,742 um2 of cells, 63.5% after routing
