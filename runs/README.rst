@@ -129,15 +129,15 @@ column.
      - 27,120 cells, registers 480 to 517 ps at SS
    * - `lin_top rebuilt on the planned tree with double spacing <lin_top_closure.rst>`_
      - 9d7fbf2
-     - detailed route, not finished
-     - +17.7 ps
+     - detailed route, extracted by the flow
+     - -26.1 ps
+     - not read
+     - -0.7 ps
      - 0
-     - +19.4 ps
-     - 0
-     - 7,316 after the first pass
+     - 0 after five passes
      - 27,354 cells, top registers 546 to 628 ps at SS on the global routes
    * - `lin_tile, gated subtrees balanced, signed off <lin_tile_clock_balance.rst>`_
-     - 7801faf
+     - fcc07a6
      - GDS, whole sign-off run, SIGNOFF PASS
      - +11.2 ps
      - 0

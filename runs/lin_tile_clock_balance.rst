@@ -1,7 +1,7 @@
 lin_tile clock balancing
 ========================
 
-The tile with its gated subtrees balanced (tile flow of commit 7801faf) was
+The tile with its gated subtrees balanced (tile flow of commit fcc07a6) was
 built from a clean folder with ``make tile-views`` at 8 threads and judged by a whole
 ``signoff run signoff/lin_tile.toml -j 4``. The placed database is identical to
 that of the unbalanced build on commit 99fa3a1, so the figures below differ by

@@ -148,7 +148,26 @@ violations in its first pass. ``flow/scripts/top_eco.tcl`` now legalizes only
 new and resized cells, routes again only the nets whose pins changed or moved,
 and, where the router stops with DRT-1231 on a pin of a kept net, drops that
 net's wires too and routes again. It keeps the routed database when the
-extraction leaves nothing to repair. It has not run on this build.
+extraction leaves nothing to repair.
+
+On this build the stage first failed at once, because ``timeout`` could not
+run the variable assignment that starts the ORFS command (fixed in commit
+ccfa09e). Run again, it found little to repair on the extraction::
+
+   0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -26.120 | -127.8 | -127.8 | 10 | gen_tile\[13\].u_tile/coef[88]
+   final |  0 | 27 | 0 | 0 | 0 | +0.0% | 10.246 | 0.0 | 0.0 | 0 | gen_tile\[13\].u_tile/coef[93]
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   [INFO FLW-0970] ECO: 103 nets to route again
+
+The 10 setup misses were ``coef`` inputs of tile 13 again. The repair resized
+27 cells and added 10 slew and 22 hold buffers, and legalizing moved 55 cells
+by 36 um in all, 10.9 um at most. The router then read 270,253 guides, every
+net's, and its first pass reported 199,477 violations at 20% and 435,152 at
+30%, so it was stopped. Moved cells are therefore not the cause. Whether the
+router takes up every net again from its guide while the old wires stay as
+obstacles has not been checked, and a route that keeps the unchanged nets is
+still open. The finishing stages, the top's sign-off run
+and the flat checks on a finished database were not reached on this build.
 
 Power
 -----

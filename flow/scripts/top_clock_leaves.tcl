@@ -62,7 +62,7 @@ for {set round 1} {$round <= 2} {incr round} {
     # Copy the leaf buffer beside the slow sinks and move them onto it
     set copy [odb::dbInst_create $block [$driver getMaster] $name]
     [$copy findITerm A] connect [$input getNet]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$copy findITerm Y] connect $output
     foreach pin $pins {

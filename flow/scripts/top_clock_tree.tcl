@@ -26,13 +26,16 @@ set centre_y [expr {$grid_y + (4 * $row_pitch + $tile_height) / 2}]
 # channel east of it
 set hub_x [expr {[lindex $sram_places 0 0] + $sram_width + $sram_channel / 2}]
 
+# Name each buffer's net apart from the buffer. Where the two shared a name,
+# the extracted SPEF's name map held it twice, and OpenSTA read the net's inner
+# nodes as pins of the buffer and dropped them.
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -70,9 +73,9 @@ for {set step 0} {$step < $steps} {incr step} {
 set hub [clock_buffer clock_hub $trunk_cell $hub_x $centre_y $net]
 set trunk_nets [list [$port_net getName]]
 for {set step 0} {$step < $steps} {incr step} {
-  lappend trunk_nets clock_trunk_$step
+  lappend trunk_nets clock_trunk_${step}_net
 }
-lappend trunk_nets clock_hub
+lappend trunk_nets clock_hub_net
 
 # H-tree: hub, half (south or north), channel row, channel column
 set south_y [expr {([lindex $row_channels 0] + [lindex $row_channels 1]) / 2}]
@@ -80,7 +83,7 @@ set north_y [expr {([lindex $row_channels 2] + [lindex $row_channels 3]) / 2}]
 set halves [dict create \
   south [clock_buffer clock_half_south $trunk_cell $spine_x $south_y $hub] \
   north [clock_buffer clock_half_north $trunk_cell $spine_x $north_y $hub]]
-lappend trunk_nets clock_half_south clock_half_north
+lappend trunk_nets clock_half_south_net clock_half_north_net
 set branches {}
 set row_nets {}
 foreach row {1 2 3 4} {
@@ -88,10 +91,10 @@ foreach row {1 2 3 4} {
   set y [lindex $row_channels [expr {$row - 1}]]
   set channel [clock_buffer clock_row_$row $trunk_cell $spine_x $y [dict get $halves $half]]
   dict set row_nets $row $channel
-  lappend trunk_nets clock_row_$row
+  lappend trunk_nets clock_row_${row}_net
   foreach side {west east} x [list $west_x $east_x] {
     dict set branches $row $side [list $x $y [clock_buffer clock_row_${row}_$side $trunk_cell $x $y $channel]]
-    lappend trunk_nets clock_row_${row}_$side
+    lappend trunk_nets clock_row_${row}_${side}_net
   }
 }
 
@@ -144,7 +147,7 @@ lappend taps [list $centre_east_x $centre_low_y [lindex [dict get $branches 2 ea
 lappend taps [list $centre_east_x $centre_high_y [lindex [dict get $branches 3 east] 2] centre_northeast]
 set south_branch [clock_buffer clock_south_branch $trunk_cell $spine_x \
   [expr {([lindex $south_strip 1] + [lindex $row_channels 0]) / 2}] [dict get $row_nets 1]]
-lappend trunk_nets clock_south_branch
+lappend trunk_nets clock_south_branch_net
 lappend taps [list $spine_x [expr {([lindex $south_strip 1] + [lindex $south_strip 3]) / 2}] $south_branch south]
 
 # Taps where the channels cross, for the registers that placement spread into
