@@ -560,5 +560,6 @@ These figures come from the routed database of commit 977c682. The flow
 since then limits the edge at the tiles' inputs, plans the clock tree, buffers
 every scan port and repairs hold with a margin. On the build of commit 9d7fbf2
 it stood at +17.7 ps setup at SS and +19.4 ps hold at FF on the global routes,
-and its detailed routing had not finished (``runs/lin_top_closure.rst``).
+and routed clean, but its ECO did not route and it was not finished or
+judged (``runs/lin_top_closure.rst``).
 Sign-off's ``signoff/pending`` holds the same items with their causes.

@@ -129,7 +129,9 @@ The first routed database missed hold by -11.0 ps at FF on the ``ring_rdata``
 scan path and by -9.0 ps at SS from ``u_input`` to ``u_window``. Hold is now
 repaired after the tree and on the global routes with a 20 ps margin, which
 added 1,959 and 2,255 buffers. On the global routes hold stands at +19.4 ps
-at FF and +37.4 ps at SS. The extracted figure is open.
+at FF and +37.4 ps at SS. The flow's extraction of the routed database read
+-0.7 ps on 22 endpoints, which the ECO repaired before its routing failed.
+Sign-off's figure is open.
 
 Electrical
 ----------
@@ -168,6 +170,125 @@ router takes up every net again from its guide while the old wires stay as
 obstacles has not been checked, and a route that keeps the unchanged nets is
 still open. The finishing stages, the top's sign-off run
 and the flat checks on a finished database were not reached on this build.
+
+Flat timing on the routed database
+----------------------------------
+
+With no finished database, ``scripts/flat_timing.py --checks timing,skew`` was
+run on a netlist written from ``5_2_route.odb`` (taps left out) and on the
+ECO's extraction of it, ``5_3_eco_start.spef``, before any ECO change. The
+check failed, rightly, because the parasitics did not read cleanly::
+
+   SS: 1535 unannotated drivers (1535 without loads), 56 partly annotated
+   FAIL 56 drivers in the top lack parasitics, first clock_half_north/Y (partly annotated)
+
+The first of them, ``clock_half_north``, is one of 59 trunk, H-tree, tap and
+tile leaf nets that had the names of their buffers, so the SPEF's name map
+held those names twice and inner nodes of the nets were read as pins of the
+buffers and dropped. The clock arrivals came out about 200 ps
+earlier than the stage reports give (tile registers from 304.4 ps at SS), so
+the core skew that the run printed (75.4 ps at SS, 50.6 ps at FF) is not a
+measurement. Commit 9aa8285 names those nets apart from their buffers. The
+slack figures per tile below carry the same error in their clock paths, so
+they are only a rough guide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Broadcast setup, hold
+     - Window setup, hold
+     - Advance setup, hold
+     - Result setup, hold
+   * - 0
+     - -22.0, 183.4
+     - 191.3, 56.2
+     - 21.2, 367.8
+     - 453.7, 109.1
+   * - 1
+     - 20.5, 159.1
+     - 207.5, 73.0
+     - 108.7, 321.4
+     - 518.4, 77.2
+   * - 2
+     - 52.3, 128.4
+     - 265.8, 107.5
+     - 96.5, 328.1
+     - 570.0, 62.7
+   * - 3
+     - -13.4, 176.0
+     - 236.6, 152.7
+     - 26.7, 378.1
+     - 675.5, 22.4
+   * - 4
+     - 200.9, 115.8
+     - 300.3, 67.8
+     - 73.0, 319.1
+     - 327.3, 165.4
+   * - 5
+     - 216.6, 80.4
+     - 282.8, 82.8
+     - 192.4, 260.8
+     - 632.7, 30.7
+   * - 6
+     - 291.5, 69.5
+     - 27.7, 137.4
+     - 0.0, 341.5
+     - 633.1, 17.1
+   * - 7
+     - 250.9, 71.2
+     - 44.9, 165.4
+     - 30.1, 336.4
+     - 670.7, 24.3
+   * - 8
+     - 65.1, 117.4
+     - 291.1, 59.1
+     - 100.9, 290.9
+     - 384.2, 106.7
+   * - 9
+     - 91.3, 76.8
+     - 134.3, 150.5
+     - 97.1, 274.3
+     - 527.7, 70.8
+   * - 10
+     - 64.9, 117.7
+     - 291.1, 51.0
+     - 171.7, 238.0
+     - 479.3, 92.6
+   * - 11
+     - 100.8, 74.2
+     - 241.0, 94.9
+     - 162.1, 232.9
+     - 550.9, 5.7
+   * - 12
+     - 201.0, 51.9
+     - 168.3, 100.1
+     - 114.5, 243.3
+     - 603.4, 36.4
+   * - 13
+     - -62.1, 217.4
+     - 294.5, 54.9
+     - -2.0, 328.7
+     - 359.0, 92.1
+   * - 14
+     - -10.4, 154.8
+     - 366.1, 74.3
+     - 105.9, 275.0
+     - 620.5, 27.1
+   * - 15
+     - 69.7, 143.9
+     - 325.6, 89.9
+     - 91.1, 287.9
+     - 490.2, 84.1
+
+Setup at SS was negative at tiles 0, 3, 13 and 14 on broadcast and at tile
+13 on advance, and every hold figure at FF was positive. The worst setup paths ran from ``u_interp`` into tile 13's
+coefficient registers::
+
+   -62.1  u_interp/gen_stage5[1].value[30]$_DFF_P_/QN -> gen_tile[13].u_tile/g_coef[1].branch_coef_q[46]$_DFF_P_/D
+
+On the first routed database the broadcast setup reached -130.6 ps (tile 13)
+and the window setup -28.8 ps (tile 6).
 
 Power
 -----

@@ -36,9 +36,16 @@ input edge limit, and a timing ECO that the finishing stages read
 ([clock tree](runs/lin_top_clock.rst), [inter-tile nets](runs/lin_top_nets.rst)).
 On the build of commit 9d7fbf2 that flow stood at +17.7 ps setup at SS and
 +19.4 ps hold at FF on the global routes with no overflow, and no tile input
-over 196 ps of edge, against 1,427 over 320 ps before
-([closure](runs/lin_top_closure.rst)). Its detailed routing had not finished
-when the build stopped, so its routed database has not been judged. Figures
+over 196 ps of edge, against 1,427 over 320 ps before. Its detailed routing
+ended clean after five passes in 142 minutes, and the flow's extraction read
+-26.1 ps setup and -0.7 ps hold. The ECO's router then reported 435,152
+violations at 30% of its first pass over 103 rerouted nets and was stopped,
+so the finishing stages and the top's sign-off run were not reached
+([closure](runs/lin_top_closure.rst)). Since that build the flow mends slow
+clock leaves at the depth of the rest, which took nine registers from up to
+627.7 ps to 561.3 ps on the same global routes, and names the clock tree's
+nets apart from their buffers, which had made the extracted SPEF drop the
+trunk's parasitics. Neither change has been taken through routing. Figures
 from the top's own run rest on the tile's Liberty views and on the SRAM's
 typical-only timing view, so they are estimates. Flat timing, which reads
 every tile's netlist and parasitics, gives the figures that include the inside
