@@ -14,6 +14,13 @@ The routed top has not been judged by sign-off yet. The classes of the first
 routed database (flow of commit 977c682, ``runs/lin_top_route.rst``) are
 listed against the figures of this build.
 
+.. image:: pictures/lin_top_closure_routed.png
+
+The picture shows the cells of the routed database (``5_2_route.odb``), drawn
+by ``flow/scripts/top_picture.tcl``: the tiles in blue, the SRAMs in green and
+the top's standard cells in grey, most of them round the SRAMs and in the
+channels.
+
 Stages
 ------
 
