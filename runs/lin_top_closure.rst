@@ -86,7 +86,7 @@ the top's registers span 546.4 to 590.2 ps.
 The leaf repair now gives the slow sinks a copy of the leaf buffer, fed from
 the leaf buffer's own input, so that they stay at the depth of the rest. It
 was tried on the clock tree database of this build, up to the end of the leaf
-repair. The same leaf needed a copy in each of the two rounds, and the nine
+repair. Each of the two rounds copied one leaf buffer, and the nine
 registers then arrived at 560.7 to 561.3 ps, with the top's registers at 546.4
 to 590.2 ps. Hold before the rest of the repair read -3.5 ps, against -18.4 ps
 with the buffers in series. The first try made the new nets before the
@@ -113,7 +113,7 @@ routes bounds wires to 100 um and repairs slew with a 20% margin. It added
    * - Figure
      - First routed database, extracted
      - This build, global routes
-   * - Tile input pins over 320 ps at SS, clock aside
+   * - Tile input pins over 320 ps at SS, clock pins aside
      - 1,427 of 3,904 driven by top nets
      - 0 of 3,984
    * - Worst edge at a tile data pin
@@ -124,7 +124,8 @@ routes bounds wires to 100 um and repairs slew with a 20% margin. It added
      - 2
    * - Flat broadcast setup at SS
      - -130.6 ps
-     - not run
+     - -62.1 ps, routed, before the ECO, with part of the clock's parasitics
+       dropped (below)
 
 The global routes used M7 for 1.3% of its capacity and M2 to M6 for 11 to 19%,
 so the long channel nets do not yet rise to M7 over the tiles.
@@ -137,7 +138,8 @@ scan path and by -9.0 ps at SS from ``u_input`` to ``u_window``. Hold is now
 repaired after the tree and on the global routes with a 20 ps margin, which
 added 1,959 and 2,255 buffers. On the global routes hold stands at +19.4 ps
 at FF and +37.4 ps at SS. The flow's extraction of the routed database read
--0.7 ps on 22 endpoints, which the ECO repaired before its routing failed.
+-0.7 ps, and the ECO's repair, with its 10 ps margin, added 22 hold buffers
+before its routing failed.
 Sign-off's figure is open.
 
 Electrical
