@@ -138,7 +138,7 @@ column.
      - 27,354 cells, top registers 546 to 628 ps at SS on the global routes
    * - `lin_tile, gated subtrees balanced, signed off <lin_tile_clock_balance.rst>`_
      - fcc07a6
-     - GDS, whole sign-off run, SIGNOFF PASS
+     - GDS, two whole sign-off runs, the second with ``--record``, SIGNOFF PASS
      - +11.2 ps
      - 0
      - +7.9 ps

@@ -111,6 +111,13 @@ The whole run took 30 minutes at ``-j 4`` and passed, without ``--record``::
 
    SIGNOFF PASS lin_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+The same database was then signed off with ``--record`` (run ``lin_tile.full``,
+``-j 5``), which wrote its figures to ``runs/signoff.csv`` in place of the
+unbalanced tile's::
+
+   SIGNOFF PASS lin_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.011164 hold_slack_ns=0.007928 power_mw=6.1302 cell_area_um2=2741.5 wire_length_um=70778
+
 .. list-table::
    :header-rows: 1
 

@@ -3,18 +3,18 @@ lin_tile,bench_blocks_per_cycle,1
 lin_tile,bench_tune_latency_cycles,6
 lin_tile,bench_workload_end_ns,6487
 lin_tile,bench_workload_start_ns,3731.1
-lin_tile,cell_area_um2,2753.3
+lin_tile,cell_area_um2,2741.49
 lin_tile,core_area_um2,4356.14
 lin_tile,die_area_um2,4670.68
 lin_tile,excepted_endpoints,0
 lin_tile,exceptions,1
-lin_tile,hold_slack_ns,0.006658
+lin_tile,hold_slack_ns,0.007928
 lin_tile,period_ns,0.889
-lin_tile,power_mw,6.12039
-lin_tile,setup_slack_ns,0.011516
+lin_tile,power_mw,6.13024
+lin_tile,setup_slack_ns,0.011164
 lin_tile,synth_cells,23507
 lin_tile,timed_endpoints,5698
-lin_tile,wire_length_um,72143.7
+lin_tile,wire_length_um,70778
 lin_top,bench_blocks_per_cycle,1
 lin_top,bench_tune_latency_cycles,6
 lin_top,bench_workload_end_ns,6487

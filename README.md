@@ -64,7 +64,7 @@ of the tiles.
 | Top cells at synthesis | about 17,000 | 17,073 | [top placement](runs/lin_top_place.rst) |
 | Tile starting utilization | 58% | 58.1% | [tile placement](runs/lin_tile_place.rst) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | [tile routing](runs/lin_tile_route.rst) |
-| Tile setup at SS, hold at FF, extracted | met | +11.5 ps, +6.7 ps | [tile routing](runs/lin_tile_route.rst) |
+| Tile setup at SS, hold at FF, extracted | met | +11.2 ps, +7.9 ps | [tile clock balancing](runs/lin_tile_clock_balance.rst) |
 | Tile static IR drop | 1% of the 3% | 0.32% | [tile routing](runs/lin_tile_route.rst) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and port skew open, sdc passed alone after a fix | [top routing](runs/lin_top_route.rst) |
 | Top setup at SS, hold at FF, extracted | met | -16.4 ps, -11.0 ps | [top routing](runs/lin_top_route.rst) |
