@@ -78,5 +78,10 @@ for {set round 1} {$round <= 2} {incr round} {
   utl::info FLW 985 "Round $round: [llength [concat {*}[dict values $slow]]] slow clock pins on $count leaves, $copies leaf buffers copied"
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_leaves.rpt
+
+  # Estimate from placement once before the routes. The edits above bypass the
+  # resizer, so the estimator keeps their nets as stale, and only a placement
+  # estimate clears that list. Left stale, the next repair stops with EST-0104.
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
