@@ -124,14 +124,12 @@ top-route: top-grt
 	$(call top_stage,top-route,$(TOP_STAMPS)/top-grt,Finishing,$(TOP_RESULTS)/5_2_route.odb, \
 	  $(TOP_ORFS) do-5_2_route)
 
-# Timing ECO on the extracted routes: repair of the last misses, with only
-# new and resized cells legalized and only the nets they touch routed again,
-# into 5_3_eco, which the finishing stages read. It stops after 90 minutes,
-# because a trial that added 3,129 buffers stalled in its incremental global
-# route.
+# Timing ECO on the extracted routes: the last misses are repaired by Vt
+# swaps alone, which keep every wire, into 5_3_eco, which the finishing stages
+# read. The time limit stops a run that hangs.
 top-eco: top-route
 	$(call top_stage,top-eco,$(TOP_STAMPS)/top-route $(TOP_SCRIPT_DIR)/top_eco.tcl,Finishing,$(TOP_RESULTS)/5_3_eco.odb, \
-	  timeout 5400 env $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=5_3_eco)
+	  timeout 1800 env $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=5_3_eco)
 
 # Fill, final report, GDS with the tiles' layout merged in, and a picture
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/top-eco $(TOP_SCRIPT_DIR)/top_fill.tcl $(TOP_SCRIPT_DIR)/top_final_setup.tcl \

@@ -155,30 +155,43 @@ Timing ECO
 ----------
 
 The first ECO moved cells onto kept wires and its router reported 165,928
-violations in its first pass. ``flow/scripts/top_eco.tcl`` now legalizes only
-new and resized cells, routes again only the nets whose pins changed or moved,
-and, where the router stops with DRT-1231 on a pin of a kept net, drops that
-net's wires too and routes again. It keeps the routed database when the
-extraction leaves nothing to repair.
-
-On this build the stage first failed at once, because ``timeout`` could not
-run the variable assignment that starts the ORFS command (fixed in commit
-ccfa09e). Run again, it found little to repair on the extraction::
+violations in its first pass. A second version legalized only new and resized
+cells and routed again only the nets whose pins changed or moved. On this
+build it resized 27 cells, added 10 slew and 22 hold buffers and unrouted 103
+nets, and its router then read 270,253 guides, every net's, and reported
+199,477 violations at 20% of its first pass and 435,152 at 30%, so it was
+stopped::
 
    0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -26.120 | -127.8 | -127.8 | 10 | gen_tile\[13\].u_tile/coef[88]
-   final |  0 | 27 | 0 | 0 | 0 | +0.0% | 10.246 | 0.0 | 0.0 | 0 | gen_tile\[13\].u_tile/coef[93]
    [INFO RSZ-0032] Inserted 22 hold buffers.
    [INFO FLW-0970] ECO: 103 nets to route again
 
-The 10 setup misses were ``coef`` inputs of tile 13 again. The repair resized
-27 cells and added 10 slew and 22 hold buffers, and legalizing moved 55 cells
-by 36 um in all, 10.9 um at most. The router then read 270,253 guides, every
-net's, and its first pass reported 199,477 violations at 20% and 435,152 at
-30%, so it was stopped. Moved cells are therefore not the cause. Whether the
-router takes up every net again from its guide while the old wires stay as
-obstacles has not been checked, and a route that keeps the unchanged nets is
-still open. The finishing stages, the top's sign-off run
-and the flat checks on a finished database were not reached on this build.
+Cause: the router takes up every net again. Run alone on the routed database
+with nothing changed (``detailed_route -droute_end_iter 1``, 4 threads), it
+assigned tracks to every guide (119,265 vertical and 86,509 horizontal wires,
+the first route's own counts) and had 440 violations at 20% of its first pass
+after 19 minutes. Any change of a wire therefore costs about as much as the
+first route, 142 minutes, and with changed guides the kept wires of other nets
+stand in the way.
+
+Fix: ``flow/scripts/top_eco.tcl`` keeps every wire. It swaps cells between RVT
+and LVT, which share footprint and pins: to LVT on the data cells of paths
+that miss setup, back to RVT on hold paths where setup keeps 15 ps, and to LVT
+at the drivers of slew misses. Run on this routed database with the
+extraction above (``5_3_eco_start.spef``, read instead of extracted again), it
+took a few minutes::
+
+   [INFO FLW-0972] ECO start: setup -26.1 ps, hold -0.7 ps, 2 slew violations
+   [INFO FLW-0975] ECO setup round 1: 51 cells to LVT, setup 3.7 ps
+   [INFO FLW-0976] ECO hold round 1: 1 cells to RVT, hold 0.2 ps
+   [INFO FLW-0977] ECO: 51 cells to LVT for setup, 1 to RVT for hold, 1 to LVT for slew
+   [INFO FLW-0972] ECO end: setup 3.7 ps, hold 0.2 ps, 1 slew violations
+
+The slew miss left is ``gen_tile[13].u_tile/coef[138]``, 196.9 ps against the
+view's 150 ps, which no swap can mend. It read 196.5 ps on the global routes
+already, so the estimate did not miss it, and the repair there left it. Its
+driver, a BUFx5 at the east end of the row, feeds tiles 13, 14 and 15 over
+159.6 um of wire, 106.6 um of it on M4.
 
 Flat timing on the routed database
 ----------------------------------

@@ -11,117 +11,129 @@ write_spef $::env(RESULTS_DIR)/5_3_eco_start.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_start.spef
 }
-report_worst_slack -max
-report_worst_slack -min
 
-# Keep the routed database as it is when the extraction leaves nothing to repair
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set slews [sta::max_slew_violation_count]
-utl::info FLW 972 "ECO: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew violations on the extraction"
-if {$setup >= 0 && $hold >= 0 && $slews == 0} {
-  utl::info FLW 973 "ECO: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
-  return
+proc top_eco_summary {label} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  utl::info FLW 972 [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew violations" $label $setup $hold $slews]
+  return [list $setup $hold $slews]
+}
+top_eco_summary start
+
+# The repair only swaps cells between RVT and LVT, which share footprint and
+# pins, so that every wire is kept. A detailed route on this database starts
+# again from the guides of every net, even with nothing changed, which costs
+# as much as the first route.
+proc top_eco_variant {inst to} {
+  set name [[$inst getMaster] getName]
+  set from [dict get {L R R L} $to]
+  if {![regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_$to" variant]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $variant]
+  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]
+      || [$master getHeight] != [[$inst getMaster] getHeight]} {
+    return ""
+  }
+  return $master
 }
 
-# Note each net's pins and their cells' places, so that only the nets that the
-# repair touches lose their wires
-proc top_net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+# Collect the cells on the data part of the worst paths, clock network
+# excluded, with the output pin that each drives on the path
+proc top_eco_path_cells {paths to} {
+  set cells {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[top_eco_variant $inst $to] ne ""} {
+        dict set cells [$inst getName] [list $inst $pin]
+      }
     }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
+  }
+  return [dict values $cells]
+}
+
+# Speed up the setup paths, in rounds, since each round moves the worst path
+set swapped_up 0
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 4 -slack_max 0]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set cells [top_eco_path_cells $paths L]
+  if {[llength $cells] == 0} {
+    break
+  }
+  foreach cell $cells {
+    set inst [lindex $cell 0]
+    $inst swapMaster [top_eco_variant $inst L]
+  }
+  incr swapped_up [llength $cells]
+  utl::info FLW 975 [format "ECO setup round %d: %d cells to LVT, setup %.1f ps" $round [llength $cells] [sta::worst_slack -max]]
+}
+
+# Slow down the hold paths where setup keeps a margin, and undo a swap that
+# takes setup below it
+set setup_margin 15.0
+set swapped_down 0
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 4 -slack_max 0]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set count 0
+  foreach cell [top_eco_path_cells $paths R] {
+    lassign $cell inst pin
+    if {[get_property $pin slack_max] < $setup_margin} {
+      continue
     }
-    dict set signatures [$net getName] [lsort $pins]
+    set before [$inst getMaster]
+    $inst swapMaster [top_eco_variant $inst R]
+    if {[get_property $pin slack_max] < $setup_margin} {
+      $inst swapMaster $before
+      continue
+    }
+    incr count
   }
-  return $signatures
-}
-set before [top_net_signatures]
-
-set statuses {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set statuses [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-
-global_route -start_incremental
-
-# Repair slew and load on the extracted routes, then setup and hold with a
-# margin for the estimate of the new wires
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -sequence "sizeup,buffer,swap" -skip_last_gasp
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-
-# Legalize only the new and resized cells. Moving the others would put them
-# on wires that are kept, which left the first ECO's router with 166,000
-# violations in its first pass.
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $statuses $name] && [lindex [dict get $statuses $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+  incr swapped_down $count
+  utl::info FLW 976 [format "ECO hold round %d: %d cells to RVT, hold %.1f ps" $round $count [sta::worst_slack -min]]
+  if {$count == 0} {
+    break
   }
 }
-detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $statuses $name]} {
-    $inst setPlacementStatus [lindex [dict get $statuses $name] 1]
-  }
-}
-check_placement -verbose
 
-# Unroute the nets whose pins changed or moved
-set changed 0
-set signatures [top_net_signatures]
-dict for {name pins} $signatures {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [[ord::get_db_block] findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-utl::info FLW 970 "ECO: $changed nets to route again"
-
-# Let the detailed router clear what the incremental pass leaves over
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Route the changed nets with the stock arguments. The router can stop with
-# DRT-1231 on a pin of a net that kept its wires, next to a new cell: drop
-# that net's wires too and route again.
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 64 -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$arguments} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$message ne "DRT-1231" || $attempt == 4} {
-    error $message
-  }
-  set released 0
-  foreach {match name} [regexp -all -inline -- {Pin (\S+) does not have access point} $output] {
-    set pin [sta::find_pin $name]
+# Speed up the drivers of slew violations, as the slew report names them
+set swapped_slew 0
+if {[sta::max_slew_violation_count] > 0} {
+  set file $::env(REPORTS_DIR)/eco_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr released
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [top_eco_variant $inst L]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr swapped_slew
+    }
   }
-  if {$released == 0} {
-    error "ECO: DRT-1231 named no pin on a routed net"
-  }
-  utl::info FLW 974 "ECO: $released more nets to route again after DRT-1231, attempt [expr {$attempt + 1}]"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO: design has unrouted nets"
-}
+
+utl::info FLW 977 "ECO: $swapped_up cells to LVT for setup, $swapped_down to RVT for hold, $swapped_slew to LVT for slew"
+top_eco_summary end
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
