@@ -40,9 +40,10 @@ puts -nonewline $file $text
 close $file
 utl::info FLW 992 "Wrote $liberty"
 
-# Write the abstract once
+# Write the abstract once. The script runs at the top level, where return
+# is not allowed, so the other corners end here with exit.
 if {$corner ne "slow"} {
-  return
+  exit
 }
 set lef $views/lin_top.lef
 write_abstract_lef -bloat_occupied_layers $lef
