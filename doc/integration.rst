@@ -10,8 +10,9 @@ page tells you how to place, connect, time, supply, start and test the block.
 The function at the ports and registers is specified in :doc:`interface`.
 
 The block is not signed off yet. Its open items are listed at the end of this
-page. The figures of the top come from the routed database of the top's last
-closure run, recorded in ``runs/lin_top_route.rst``, and from its whole
+page, with the figures of the last build (``runs/lin_top_closure.rst``). The
+other figures of the top come from the routed database of an earlier closure
+run, recorded in ``runs/lin_top_route.rst``, and from its whole
 sign-off run (``signoff run signoff/lin_top.toml``, report
 ``build/signoff/lin_top.full/report.json``). They will change with the next
 closure run, so each topic keeps them in a small table of its own. Figures of
@@ -514,7 +515,10 @@ output.
 Open items
 ----------
 
-These items are open on the top. The tile is signed off.
+These items are open on the top. The tile is signed off. The figures come from
+the build of commit 158b452 (``runs/lin_top_closure.rst``), where sign-off's
+own timing meets setup, hold and port skew, every scan port has its buffer and
+the IR drop is 1.24% on VDD.
 
 .. list-table::
    :header-rows: 1
@@ -523,43 +527,22 @@ These items are open on the top. The tile is signed off.
      - Figure
      - Limit
      - Run
-   * - Setup at SS
-     - -16.4 ps on 4 endpoints, ``coef`` inputs of tile 13
-     - 0
-     - ``lin_top.full``
-   * - Hold
-     - -11.0 ps at FF on 5 endpoints, -9.0 ps at SS and -3.6 ps at TT on 2
-     - 0
-     - ``lin_top.full``
-   * - Slew at SS
-     - 90 pins over, worst 0.427 ns
-     - 0.32 ns
-     - ``lin_top.full``
-   * - Port buffers
-     - 8 scan ports joined straight to a flop
-     - a buffer at every port
-     - ``lin_top.full``
-   * - Port skew of ``clk`` at SS
-     - 80.0 ps, 22 of 453 port registers over
-     - 44.5 ps
+   * - Slew at the tiles' data inputs, SS
+     - 5 ``coef`` pins of tiles 13 and 14 over, worst 0.2047 ns
+     - 0.15 ns, from the tile's views
+     - ``lin_top.timing``
+   * - GDS against the database
+     - 3 M2 wire ends 3 nm shorter in the GDS
+     - none missing
      - ``lin_top.full``
    * - Flat timing across the hierarchy
-     - broadcast setup -130.6 ps at SS (tile 13), hold -11.0 ps at FF
+     - broadcast setup -30.8 ps at SS (tile 13) and -0.3 ps (tile 0), hold
+       +3.7 ps at FF
      - 0
      - ``make flat-timing``
-   * - Core skew across the hierarchy
-     - 118.2 ps at SS
-     - 100 ps
-     - ``make clock-skew``
-   * - Power at SS and FF
-     - not run
-     -
-     -
 
-These figures come from the routed database of commit 977c682. The flow
-since then limits the edge at the tiles' inputs, plans the clock tree, buffers
-every scan port and repairs hold with a margin. On the build of commit 9d7fbf2
-it stood at +17.7 ps setup at SS and +19.4 ps hold at FF on the global routes,
-and routed clean, but its ECO did not route and it was not finished or
-judged (``runs/lin_top_closure.rst``).
+Core skew across the hierarchy is 72.5 ps at SS and 48.3 ps at FF, within its
+100 ps (``make clock-skew``). Where another topic of this page quotes the
+routed database of commit 977c682 (``runs/lin_top_route.rst``), its figures
+have not been read again on this build.
 Sign-off's ``signoff/pending`` holds the same items with their causes.

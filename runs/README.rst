@@ -127,7 +127,7 @@ column.
      - 0
      - not run
      - 27,120 cells, registers 480 to 517 ps at SS
-   * - `lin_top rebuilt on the planned tree with double spacing <lin_top_closure.rst>`_
+   * - lin_top rebuilt on the planned tree with double spacing (record at commit df23769)
      - 9d7fbf2
      - detailed route, extracted by the flow
      - -26.1 ps
@@ -145,3 +145,12 @@ column.
      - 0
      - 0
      - 2,742 um2 of cells, 63.5% after routing
+   * - `lin_top on the balanced tile, Vt-swap ECO, sign-off runs <lin_top_closure.rst>`_
+     - 158b452
+     - GDS, whole sign-off run, SIGNOFF FAIL (electrical, lvs)
+     - met in sign-off, +0.6 ps in the flow's extraction
+     - 0
+     - +3.7 ps
+     - 0
+     - 0 after seven passes
+     - 27,523 cells, core skew 72.5 ps at SS

@@ -19,37 +19,24 @@ um, and the die is 262.496 x 507.303 um with its northeast notch of 65.624 x
 169.101 um. Later changes go to the flow and its scripts only.
 
 Both levels are routed to GDS, and a whole `signoff` run has been made on each,
-in both modes. The tile is signed off: its whole run on the build of commit
-9d7fbf2 gave SIGNOFF PASS with the figures below, the same as on every build
-since commit cfa475c. The tile's flow now also balances its gated clock
-subtrees, which narrows the spread of its registers' clock arrivals from 26.0
-to 17.1 ps at SS, and that tile passed a whole run of its own
-([tile clock balancing](runs/lin_tile_clock_balance.rst)). The top has not
-been built on the balanced tile yet.
+in both modes. The tile is signed off: its whole run with `--record` on the
+build of its gated-subtree balancing gave SIGNOFF PASS
+([tile clock balancing](runs/lin_tile_clock_balance.rst)).
 
-The top is not signed off. Its open items stand in `signoff/pending` with
-their figures. The top's routed figures in the table come from the build of
-commit 977c682 with the RTL of commit 38f0c34, recorded in
-[top routing](runs/lin_top_route.rst). Since then the top's flow has a planned
-clock tree, buffered scan ports, a denser M8 grid, repair against the tiles'
-input edge limit, and a timing ECO that the finishing stages read
-([clock tree](runs/lin_top_clock.rst), [inter-tile nets](runs/lin_top_nets.rst)).
-On the build of commit 9d7fbf2 that flow stood at +17.7 ps setup at SS and
-+19.4 ps hold at FF on the global routes with no overflow, and no tile input
-over 196 ps of edge, against 1,427 over 320 ps before. Its detailed routing
-ended clean after five passes in 142 minutes, and the flow's extraction read
--26.1 ps setup and -0.7 ps hold. The ECO's router then reported 435,152
-violations at 30% of its first pass over 103 rerouted nets and was stopped,
-so the finishing stages and the top's sign-off run were not reached
-([closure](runs/lin_top_closure.rst)). Since that build the flow mends slow
-clock leaves at the depth of the rest, which took nine registers from up to
-627.7 ps to 561.3 ps on the same global routes, and names the clock tree's
-nets apart from their buffers, which had made the extracted SPEF drop the
-trunk's parasitics. Neither change has been taken through routing. Figures
-from the top's own run rest on the tile's Liberty views and on the SRAM's
-typical-only timing view, so they are estimates. Flat timing, which reads
-every tile's netlist and parasitics, gives the figures that include the inside
-of the tiles.
+The top is not signed off. On the build of commit 158b452 (the balanced tile's
+views, a planned clock tree with leaf copies, and a Vt-swap ECO on the routed
+database) sign-off's own timing meets setup and hold, port skew, the scan
+port buffers and the IR drop. Two items stay open in `signoff/pending`: five
+`coef` inputs of tiles 13 and 14 reach the tiles with edges of up to 205 ps
+against the views' 150 ps, and three M2 wire ends are 3 nm shorter in the GDS
+than in the database. Flat timing misses broadcast setup by 30.8 ps at tile 13
+and 0.3 ps at tile 0 behind the same edges, and the core skew across the
+hierarchy is 72.5 ps at SS and 48.3 ps at FF
+([closure](runs/lin_top_closure.rst)). The figures in the table below come
+from that build unless the table names another. Figures from the top's own
+run rest on the tile's Liberty views and on the SRAM's typical-only timing
+view, so they are estimates. Flat timing, which reads every tile's netlist
+and parasitics, gives the figures that include the inside of the tiles.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -66,23 +53,26 @@ of the tiles.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | [tile routing](runs/lin_tile_route.rst) |
 | Tile setup at SS, hold at FF, extracted | met | +11.2 ps, +7.9 ps | [tile clock balancing](runs/lin_tile_clock_balance.rst) |
 | Tile static IR drop | 1% of the 3% | 0.32% | [tile routing](runs/lin_tile_route.rst) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and port skew open, sdc passed alone after a fix | [top routing](runs/lin_top_route.rst) |
-| Top setup at SS, hold at FF, extracted | met | -16.4 ps, -11.0 ps | [top routing](runs/lin_top_route.rst) |
-| Top static IR drop from the bumps | 2% of the 3% | 1.99% VDD, 1.55% VSS | [top routing](runs/lin_top_route.rst) |
-| Core skew across the hierarchy | 100 ps | 118.2 ps at SS, 93.3 ps at FF | `make clock-skew`, [top routing](runs/lin_top_route.rst) |
-| Flat timing across the hierarchy | met | broadcast setup -130.6 ps at SS (tile 13), hold -11.0 ps at FF | `make flat-timing`, [top routing](runs/lin_top_route.rst) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (5 tile inputs over their slew limit) and lvs (3 GDS wire ends) | [closure](runs/lin_top_closure.rst) |
+| Top setup at SS, hold at FF, extracted | met | met in sign-off; +0.6 ps, +3.7 ps in the flow's extraction | [closure](runs/lin_top_closure.rst) |
+| Top static IR drop from the bumps | 2% of the 3% | 1.24% VDD, 1.05% VSS | [closure](runs/lin_top_closure.rst) |
+| Core skew across the hierarchy | 100 ps | 72.5 ps at SS, 48.3 ps at FF | `make clock-skew`, [closure](runs/lin_top_closure.rst) |
+| Flat timing across the hierarchy | met | broadcast setup -30.8 ps at SS (tile 13), -0.3 ps (tile 0); hold +3.7 ps at FF | `make flat-timing`, [closure](runs/lin_top_closure.rst) |
 | Scan chains flushed | every chain | 4 of 4 tile, 17 of 17 top, on the routed netlists | `make scan-shift` |
 | SLVT share | 25% max per level | 1.0% tile, 0% top | `make check-targets` on the routed levels |
 | Channels between tiles | 10 um max | 9.758 to 9.985 um | `make check-targets` |
 | Outline | notched, tiles rectangular | tile 52.1 x 89.6 um, die 262.5 x 507.3 um | [top placement](runs/lin_top_place.rst) |
 
-The misses of the routed top had two causes. The tile's views set no limit on
-the edge at their input pins, so no repair saw broadcast and window nets that
-reached the tiles with edges of up to 1.2 ns, and the views, whose setup at a
-pin is a single value, hid what such an edge costs inside the tile. Flat
-timing read up to -130.6 ps there. The stock clock tree put the top's clock
-gates on one macro tree with the tiles, and the gated branches then spread
-over 118 ps after extraction. Both are addressed in the flow described above.
+The first routed top (commit 977c682) missed flat broadcast setup by up to
+130.6 ps and core skew by 18 ps. Its tile views set no limit on the edge at
+their inputs, so no repair saw nets that reached the tiles with edges of up to
+1.2 ns, and the stock clock tree spread its gated branches over 118 ps. The
+views now limit the edge to 150 ps, and the top's clock tree is planned. What
+is left are five `coef` nets of row 4 whose edges the hold repair on the
+global routes slowed again after the slew repair. A second slew repair after
+the hold repair cleared them in a trial on the global routes, at a cost in
+setup that a further timing repair must win back, and that build is the next
+step.
 
 Two mutants survive and are listed, because no input can make them change an
 output. At the top, bit 0 of one interpolator sum is inverted without a carry,
@@ -108,7 +98,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make top-place` | `lin_top` through placement, with the tile as a macro |
 | `make top-grt` | `lin_top` through the planned clock tree and global routing with its repair, on the routed tile's views |
 | `make top-final` | `lin_top` through detailed routing, the timing ECO, fill and GDS |
-| `make top-eco` | Timing ECO on the extracted routes of the top, which legalizes only new and resized cells and routes only the nets they touch |
+| `make top-eco` | Timing ECO on the extracted routes of the top, by swaps between RVT and LVT cells that keep every wire |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` on each (the tile's beside the top's flow), the project's own checks below with their self-tests, and the hand-off views with their checks. It takes more than six hours at 8 threads, most of it in the top's repair on the global routes and its detailed routing, which alone ran over two hours on the last build |
 | `make scan-shift` | Flushes a pattern through every scan chain of both routed netlists (`scan-shift-self-test` cuts one) |
 | `make flat-timing` | Flat timing of the top with every tile's netlist and parasitics at its instance |
