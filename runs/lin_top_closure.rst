@@ -301,8 +301,13 @@ The three wire ends that sign-off misses lie inside the M2 pins of the cells
 they join (``u_interp/gen_stage5[1].value[43]``, an SDFHx1, and two XNOR2x1
 cells), none of them swapped by the ECO. In the GDS the top-level M2 wire
 begins 3 nm further from the pin than in the database, for example at x =
-142.497 um against 142.494 um. The flow streams the GDS from the DEF, and why
-those three ends come out shorter has not been found.
+142.497 um against 142.494 um. At each place the router left a 3 nm M2 stub
+whose end extension is 0, as in the DEF of net ``table_word[29]``::
+
+   NEW M2 ( 104985 226215 ) VIA23 ( * 225909 ) VIA23 ( 104880 * ) ( 104877 * 0 ) ;
+
+The flow streams the GDS from that DEF, and the stream draws the stub's end
+3 nm short of where the database has it. No fix has been tried.
 
 Power
 -----
