@@ -126,10 +126,16 @@ top-route: top-grt
 
 # Timing ECO on the extracted routes: the last misses are repaired by Vt
 # swaps alone, which keep every wire, into 5_3_eco, which the finishing stages
-# read. The time limit stops a run that hangs.
+# read. The swaps are chosen in one session and made in a second, because the
+# extraction drops the router's patches from the first. The time limit stops
+# a run that hangs.
+TOP_ECO_INPUTS = $(TOP_STAMPS)/top-route $(TOP_SCRIPT_DIR)/top_eco.tcl $(TOP_SCRIPT_DIR)/top_eco_apply.tcl
+
 top-eco: top-route
-	$(call top_stage,top-eco,$(TOP_STAMPS)/top-route $(TOP_SCRIPT_DIR)/top_eco.tcl,Finishing,$(TOP_RESULTS)/5_3_eco.odb, \
-	  timeout 1800 env $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=5_3_eco)
+	$(call top_stage,top-eco,$(TOP_ECO_INPUTS),Finishing,$(TOP_RESULTS)/5_3_eco.odb, \
+	  rm -f $(TOP_RESULTS)/5_3_eco_swaps.txt && \
+	  timeout 1800 env $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=5_3_eco && \
+	  timeout 600 env $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_apply)
 
 # Fill, final report, GDS with the tiles' layout merged in, and a picture
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/top-eco $(TOP_SCRIPT_DIR)/top_fill.tcl $(TOP_SCRIPT_DIR)/top_final_setup.tcl \

@@ -4,6 +4,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# Note every cell's master. The extraction below drops the router's patches
+# from the database, so this session only chooses the swaps, and
+# top_eco_apply.tcl makes them on the routed database as it was written.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # Time the routes from their extraction, as the final report does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -136,4 +144,16 @@ utl::info FLW 977 "ECO: $swapped_up cells to LVT for setup, $swapped_down to RVT
 top_eco_summary end
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+# Write the swaps for top_eco_apply.tcl
+set file [open $::env(RESULTS_DIR)/5_3_eco_swaps.txt w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters [$inst getName]]} {
+    puts $file "[$inst getName] $master"
+    incr count
+  }
+}
+close $file
+utl::info FLW 978 "ECO: wrote $count swaps"

@@ -1,0 +1,23 @@
+# Top ECO swaps on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+# Swap the masters that top_eco.tcl chose. Both Vts share footprint and pins,
+# so every wire and patch stays as routed.
+set file [open $::env(RESULTS_DIR)/5_3_eco_swaps.txt]
+set count 0
+foreach line [split [read $file] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name master_name
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 979 "ECO swap '$line' names no cell or master"
+  }
+  $inst swapMaster $master
+  incr count
+}
+close $file
+utl::info FLW 980 "ECO: made $count swaps"
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
