@@ -27,5 +27,13 @@ repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100 -verbose
 top_update_parasitics
 repair_timing_helper -setup_margin 20 -hold_margin 20
 top_update_parasitics
+
+# Repair slew once more, then setup and hold again. The hold buffers load the
+# broadcast nets, and the incremental routes that follow them left tile inputs
+# over their 150 ps limit.
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
+top_update_parasitics
+repair_timing_helper -setup_margin 20 -hold_margin 20
+top_update_parasitics
 report_worst_slack -max
 report_worst_slack -min
