@@ -516,7 +516,7 @@ Open items
 ----------
 
 These items are open on the top. The tile is signed off. The figures come from
-the build of commit 158b452 (``runs/lin_top_closure.rst``), where sign-off's
+the build of commit 79ba449 (``runs/lin_top_closure.rst``), where sign-off's
 own timing meets setup, hold and port skew, every scan port has its buffer and
 the IR drop is 1.24% on VDD.
 
@@ -530,10 +530,6 @@ the IR drop is 1.24% on VDD.
    * - Slew at the tiles' data inputs, SS
      - 5 ``coef`` pins of tiles 13 and 14 over, worst 0.2047 ns
      - 0.15 ns, from the tile's views
-     - ``lin_top.timing``
-   * - GDS against the database
-     - 3 M2 wire ends 3 nm shorter in the GDS
-     - none missing
      - ``lin_top.full``
    * - Flat timing across the hierarchy
      - broadcast setup -30.8 ps at SS (tile 13) and -0.3 ps (tile 0), hold

@@ -146,8 +146,8 @@ column.
      - 0
      - 2,742 um2 of cells, 63.5% after routing
    * - `lin_top on the balanced tile, Vt-swap ECO, sign-off runs <lin_top_closure.rst>`_
-     - 158b452
-     - GDS, whole sign-off run, SIGNOFF FAIL (electrical, lvs)
+     - 158b452, ECO 79ba449
+     - GDS, whole sign-off run, SIGNOFF FAIL (electrical open, lvs on a stale open row)
      - met in sign-off, +0.6 ps in the flow's extraction
      - 0
      - +3.7 ps

@@ -1,7 +1,8 @@
 lin_top closure
 ===============
 
-The top was built again on the flow of commit 158b452 at 8 threads, on the
+The top was built again on the flow of commit 158b452 at 8 threads, and its
+ECO and finishing were made again on the flow of commit 79ba449, on the
 views of the balanced tile of ``runs/lin_tile_clock_balance.rst``. That tile
 was built from the same inputs as on commit fcc07a6 and signed off with
 ``--record`` (SIGNOFF PASS, setup +11.2 ps at SS, hold +7.9 ps at FF). Since
@@ -10,12 +11,12 @@ df23769) the top's flow gives the slow clock leaves a copy of their buffer,
 names the clock tree's nets apart from their buffers, and repairs the routed
 database by Vt swaps alone.
 
-The routed top now meets setup and hold in sign-off's own timing, its port
-skew, its scan port buffers and its IR drop. Two of sign-off's checks fail:
-five tile inputs have slower edges than the tile's views allow, and three M2
-wire ends are shorter in the GDS than in the database. Flat timing misses
-broadcast setup at tiles 13 and 0 behind the same slow edges. Core skew
-across the hierarchy is 72.5 ps at SS, within its 100 ps.
+The finished top now meets setup and hold in sign-off's own timing, its port
+skew, its scan port buffers, its routing rules, the GDS against the database
+and its IR drop. One of sign-off's checks stays open: five tile inputs have
+slower edges than the tile's views allow. Flat timing misses broadcast setup
+at tiles 13 and 0 behind the same slow edges. Core skew across the hierarchy
+is 72.5 ps at SS, within its 100 ps.
 
 .. image:: pictures/lin_top_closure_routed.png
 
@@ -69,31 +70,45 @@ capacity.
 Sign-off
 --------
 
-A run without DRC (``signoff run signoff/lin_top.toml --only
-logic,layout,timing``, run ``lin_top.timing``) and the whole run
-(``lin_top.full``, ``--record``) judged the finished database. The lines that
-failed in the first::
+The first whole run (``lin_top.full``) judged the database that the first
+version of the ECO wrote, whose patches the extraction had dropped (below).
+Besides the slow edges it failed on routing rules (19,103 minimum-area misses
+on M2 and corner spacing on M2 to M6) and on three M2 wire ends that the GDS
+lacked, and it was stopped in DRC. A run without DRC (``lin_top.timing``)
+had judged timing on it, with the same result as below.
 
-   FAIL  electrical   7 of 14 items passed
-         fail slew/func/SS: 5 pins over; worst gen_tile[13].u_tile/coef[138] 0.2047 ns (at most 0.15)
-   FAIL  slack        42 of 44 items passed
-         fail pending/setup/func/SS: nothing fails under the pending row lin_top:slack:setup/func/SS: remove the row
-   FAIL  clocks       16 of 17 items passed
-         fail pending/port_skew/*: nothing fails under the pending row lin_top:clocks:port_skew/*: remove the row
+The whole run on the finished database of commit 79ba449 (``lin_top.full``,
+``-j 10``, ``--record``) gave::
 
-Slack, hold, port skew and the scan port buffers failed only because their
-open rows in ``signoff/pending`` had nothing left to excuse, and those rows
-are removed. The whole run adds::
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 5 pins over; worst gen_tile[13].u_tile/coef[138] 0.2047 ns (at most 0.15), gen_tile[13].u_tile/coef[136] 0.2024 ns (at most 0.15)
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  lvs          7 of 8 items passed
+         fail pending/gds/wires: nothing fails under the pending row lin_top:lvs:gds/wires: remove the row
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 3078 s
+   PASS  levels       1 of 1 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF FAIL lin_top (not signed off): 27 passed; failed: lvs; open: electrical
 
-   FAIL  lvs          6 of 7 items passed
-         fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS: on M2 at 142.494 204.237 um, on M2 at 104.874 220.671 um, on M2 at 104.874 225.909 um
+Sign-off's figures: setup +0.6 ps at SS, hold +3.7 ps at FF, 140.1 mW,
+518.5 mm of wire, written to ``runs/signoff.csv``. The DRC took 51 minutes at
+``-j 10`` beside a CI run.
+
+In this run and the one before, slack, hold, port skew, the scan port buffers
+and the GDS wires failed only because their open rows in ``signoff/pending``
+had nothing left to excuse, and those rows are removed. With them gone the
+only item left is the open slew row, so the top would read as open, not
+signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - First routed database (977c682)
-     - This build (158b452)
+     - This build (79ba449)
    * - Setup at SS, sign-off
      - -16.4 ps
      - met
@@ -134,12 +149,35 @@ estimate did not hide them. The slew repair on the global routes runs before
 the hold repair, whose 2,239 buffers and the incremental routes after them
 load these nets again.
 
-A trial on this build's clock tree database (``do-5_1_grt`` at 4 threads in
-a scratch folder, not routed) ran the slew repair once more after the hold
-repair. It added 75 buffers in 65 nets and left no tile input over 150 ps,
-the worst at 124 ps, but setup on the global routes fell from +20.0 ps to
--7.3 ps. A second trial repairs setup and hold again after that; its result
-is recorded in the run table when it is in.
+Two trials of the global-route step on this build's clock tree database
+(``do-5_1_grt`` at 4 threads in a scratch folder, not routed) ran the slew
+repair once more after the hold repair. It added 75 buffers in 65 nets and
+left no tile input over 150 ps. Alone it took setup on the global routes from
++20.0 ps to -7.3 ps; with setup and hold repaired once more after it (6 setup
+endpoints resized, 10 hold buffers) the step ended as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, on the global routes
+     - This build
+     - With the second repair
+   * - Setup at SS
+     - +20.0 ps
+     - +20.3 ps
+   * - Hold at FF
+     - +18.8 ps
+     - +20.0 ps
+   * - Tile inputs over 150 ps
+     - 6, worst 230.2 ps
+     - 0, worst 123.9 ps
+   * - Slew violations
+     - 6
+     - 0
+
+Commit 1d66031 puts that second repair into ``flow/scripts/top_grt_repair.tcl``.
+It has not been routed, so the figures of this record come from the flow
+before it.
 
 Flat timing on the finished database
 ------------------------------------
@@ -280,8 +318,8 @@ first pass after 19 minutes. Any change of a wire therefore costs about a
 whole route, and with changed guides the kept wires of other nets stand in
 the way.
 
-``flow/scripts/top_eco.tcl`` now keeps every wire. It swaps cells between RVT
-and LVT, which share footprint and pins: to LVT on the data cells of paths
+``flow/scripts/top_eco.tcl`` now keeps every wire. It chooses swaps between
+RVT and LVT, which share footprint and pins: to LVT on the data cells of paths
 that miss setup, back to RVT on hold paths where setup keeps 15 ps, and to LVT
 at the drivers of slew misses. On this build it took 53 seconds::
 
@@ -291,23 +329,29 @@ at the drivers of slew misses. On this build it took 53 seconds::
    [INFO FLW-0972] ECO end: setup 0.6 ps, hold 3.7 ps, 5 slew violations
 
 On the previous build's routed database it took setup from -26.1 to +3.7 ps
-and hold from -0.7 to +0.2 ps with 53 swaps. A swap can't mend an edge that
+and hold from -0.7 to +0.2 ps with 53 swaps.
+
+The first sign-off run on this build found 19,103 minimum-area misses on M2
+and corner spacing misses on M2 to M6, with the note that no wire had a
+patch. The ECO had written the database of the session in which it extracted
+the routes, and the extraction drops the router's patches. Since commit
+79ba449 that session only writes the swaps to ``5_3_eco_swaps.txt``, and
+``flow/scripts/top_eco_apply.tcl`` makes them on ``5_2_route.odb`` in a
+session of its own. It made the same 36 swaps, and the flow's extraction of
+the finished database reads the same +0.6 ps and +3.7 ps. A swap can't mend an edge that
 a buffer is missing from, so the five slow tile inputs stay.
 
 GDS wires
 ---------
 
-The three wire ends that sign-off misses lie inside the M2 pins of the cells
-they join (``u_interp/gen_stage5[1].value[43]``, an SDFHx1, and two XNOR2x1
-cells), none of them swapped by the ECO. In the GDS the top-level M2 wire
-begins 3 nm further from the pin than in the database, for example at x =
-142.497 um against 142.494 um. At each place the router left a 3 nm M2 stub
-whose end extension is 0, as in the DEF of net ``table_word[29]``::
+On the database without patches sign-off found three M2 wire ends missing
+from the GDS, each a 3 nm stub with an end extension of 0 inside the M2 pin of
+the cell it joins, as in the DEF of net ``table_word[29]``::
 
    NEW M2 ( 104985 226215 ) VIA23 ( * 225909 ) VIA23 ( 104880 * ) ( 104877 * 0 ) ;
 
-The flow streams the GDS from that DEF, and the stream draws the stub's end
-3 nm short of where the database has it. No fix has been tried.
+With the patches kept the check passed, so the stubs were not followed
+further.
 
 Power
 -----
@@ -320,6 +364,9 @@ sign-off figure at TT, and each SRAM 3.18 to 3.21 mW. The IR analysis spreads
 Not done
 --------
 
-DRC, the levels check and the goals come from the whole run. Check-targets,
-the hand-off views and ``make signoff`` in one go were not run on this build
-when this record was written.
+``make signoff`` in one go was not run on this build. ``make check-targets``
+passed (SLVT 0.25% in the tile and 0% in the top, channels 9.758 to 9.985 um,
+tuning-word latency 6 cycles).
+The hand-off views were written (``make top-handoff-views``), and the
+project's checks of them passed 16 of 17, the seventeenth being the manifest
+that ``make handoff`` writes.

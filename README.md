@@ -23,17 +23,18 @@ in both modes. The tile is signed off: its whole run with `--record` on the
 build of its gated-subtree balancing gave SIGNOFF PASS
 ([tile clock balancing](runs/lin_tile_clock_balance.rst)).
 
-The top is not signed off. On the build of commit 158b452 (the balanced tile's
+The top is not signed off. On the build of commit 79ba449 (the balanced tile's
 views, a planned clock tree with leaf copies, and a Vt-swap ECO on the routed
 database) sign-off's own timing meets setup and hold, port skew, the scan
-port buffers and the IR drop. Two items stay open in `signoff/pending`: five
-`coef` inputs of tiles 13 and 14 reach the tiles with edges of up to 205 ps
-against the views' 150 ps, and three M2 wire ends are 3 nm shorter in the GDS
-than in the database. Flat timing misses broadcast setup by 30.8 ps at tile 13
-and 0.3 ps at tile 0 behind the same edges, and the core skew across the
-hierarchy is 72.5 ps at SS and 48.3 ps at FF
-([closure](runs/lin_top_closure.rst)). The figures in the table below come
-from that build unless the table names another. Figures from the top's own
+port buffers, the routing rules, the GDS against the database and the IR
+drop. One item stays open in `signoff/pending`: five `coef` inputs of tiles
+13 and 14 reach the tiles with edges of up to 205 ps against the views' 150
+ps. Flat timing misses broadcast setup by 30.8 ps at tile 13 and 0.3 ps at
+tile 0 behind the same edges, and the core skew across the hierarchy is 72.5
+ps at SS and 48.3 ps at FF. Commit 1d66031 repairs those edges on the global
+routes, which a trial of that step confirmed, but the top has not been routed
+with it ([closure](runs/lin_top_closure.rst)). The figures in the table below come
+from the build of commit 79ba449 unless the table names another. Figures from the top's own
 run rest on the tile's Liberty views and on the SRAM's typical-only timing
 view, so they are estimates. Flat timing, which reads every tile's netlist
 and parasitics, gives the figures that include the inside of the tiles.
@@ -53,13 +54,13 @@ and parasitics, gives the figures that include the inside of the tiles.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | [tile routing](runs/lin_tile_route.rst) |
 | Tile setup at SS, hold at FF, extracted | met | +11.2 ps, +7.9 ps | [tile clock balancing](runs/lin_tile_clock_balance.rst) |
 | Tile static IR drop | 1% of the 3% | 0.32% | [tile routing](runs/lin_tile_route.rst) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical (5 tile inputs over their slew limit) and lvs (3 GDS wire ends) | [closure](runs/lin_top_closure.rst) |
-| Top setup at SS, hold at FF, extracted | met | met in sign-off; +0.6 ps, +3.7 ps in the flow's extraction | [closure](runs/lin_top_closure.rst) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical open (5 tile inputs over their slew limit), lvs failed only on its stale open row, since removed | [closure](runs/lin_top_closure.rst) |
+| Top setup at SS, hold at FF, extracted | met | +0.6 ps, +3.7 ps in sign-off | [closure](runs/lin_top_closure.rst) |
 | Top static IR drop from the bumps | 2% of the 3% | 1.24% VDD, 1.05% VSS | [closure](runs/lin_top_closure.rst) |
 | Core skew across the hierarchy | 100 ps | 72.5 ps at SS, 48.3 ps at FF | `make clock-skew`, [closure](runs/lin_top_closure.rst) |
 | Flat timing across the hierarchy | met | broadcast setup -30.8 ps at SS (tile 13), -0.3 ps (tile 0); hold +3.7 ps at FF | `make flat-timing`, [closure](runs/lin_top_closure.rst) |
 | Scan chains flushed | every chain | 4 of 4 tile, 17 of 17 top, on the routed netlists | `make scan-shift` |
-| SLVT share | 25% max per level | 1.0% tile, 0% top | `make check-targets` on the routed levels |
+| SLVT share | 25% max per level | 0.25% tile, 0% top | `make check-targets` on the routed levels |
 | Channels between tiles | 10 um max | 9.758 to 9.985 um | `make check-targets` |
 | Outline | notched, tiles rectangular | tile 52.1 x 89.6 um, die 262.5 x 507.3 um | [top placement](runs/lin_top_place.rst) |
 
