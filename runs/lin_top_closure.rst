@@ -367,6 +367,7 @@ Not done
 ``make signoff`` in one go was not run on this build. ``make check-targets``
 passed (SLVT 0.25% in the tile and 0% in the top, channels 9.758 to 9.985 um,
 tuning-word latency 6 cycles).
-The hand-off views were written (``make top-handoff-views``), and the
-project's checks of them passed 16 of 17, the seventeenth being the manifest
-that ``make handoff`` writes.
+``make handoff`` collected 23 files of both levels into ``build/handoff``
+with their manifest, from the databases that the two whole runs judged, and
+``make handoff-check`` passed 17 of 17 on the top's views. No release was
+made, because the top is not signed off.
