@@ -136,14 +136,14 @@ signoff:
 	@failed=""; mkdir -p build; \
 	echo "== signoff: tile-views"; \
 	$(MAKE) --no-print-directory tile-views || failed="$$failed tile-views"; \
-	echo "== signoff: signoff-tile and tile-handoff-views, beside top-handoff-views"; \
-	{ $(MAKE) --no-print-directory signoff-tile > build/signoff-tile.log 2>&1; echo $$? > build/signoff-tile.rc; \
-	  $(MAKE) --no-print-directory tile-handoff-views >> build/signoff-tile.log 2>&1; echo $$? >> build/signoff-tile.rc; } & \
+	echo "== signoff: tile-handoff-views and signoff-tile, beside top-handoff-views"; \
+	{ $(MAKE) --no-print-directory tile-handoff-views > build/signoff-tile.log 2>&1; echo $$? > build/signoff-tile.rc; \
+	  $(MAKE) --no-print-directory signoff-tile >> build/signoff-tile.log 2>&1; echo $$? >> build/signoff-tile.rc; } & \
 	tile=$$!; \
 	$(MAKE) --no-print-directory top-handoff-views || failed="$$failed top-handoff-views"; \
 	wait $$tile; cat build/signoff-tile.log; \
-	[ "$$(sed -n 1p build/signoff-tile.rc)" = 0 ] || failed="$$failed signoff-tile"; \
-	[ "$$(sed -n 2p build/signoff-tile.rc)" = 0 ] || failed="$$failed tile-handoff-views"; \
+	[ "$$(sed -n 1p build/signoff-tile.rc)" = 0 ] || failed="$$failed tile-handoff-views"; \
+	[ "$$(sed -n 2p build/signoff-tile.rc)" = 0 ] || failed="$$failed signoff-tile"; \
 	for step in handoff-views signoff-top $(SIGNOFF_CHECKS) handoff handoff-check handoff-check-self-test; do \
 	  echo "== signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -26,7 +26,8 @@ endef
 .PHONY: top-handoff-views tile-handoff-views handoff-views handoff handoff-check handoff-check-self-test release
 
 # Liberty a corner and the abstract, each corner in its own session, then the
-# stand-alone SDCs
+# stand-alone SDCs, and the level's text views with their headers into
+# build/handoff, where sign-off compares them with release/ under [[rebuilt]]
 top-handoff-views: top-final
 	@mkdir -p $(TOP_HANDOFF_VIEWS)
 	@for corner in slow fast typical; do \
@@ -35,12 +36,15 @@ top-handoff-views: top-final
 	done
 	@$(call standalone_sdc,$(TOP_ORFS),lin_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_HANDOFF_VIEWS), \
 	  $(foreach corner,slow fast typical,$(corner) {$(SRAM_LIBERTY) $(TOP_VIEW_DIR)/lin_tile_$(corner).lib}))
+	$(PYTHON) scripts/handoff_views.py views --level lin_top --out $(HANDOFF) $(HANDOFF_LEVELS)
 
-# The tile's abstract and Liberty come from tile-views
+# The tile's abstract and Liberty come from tile-views; its text views go to
+# build/handoff as the top's do
 tile-handoff-views: tile-views
 	@mkdir -p $(TILE_HANDOFF_VIEWS)
 	@$(call standalone_sdc,$(TILE_ORFS),lin_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,$(TILE_HANDOFF_VIEWS), \
 	  slow {} fast {} typical {})
+	$(PYTHON) scripts/handoff_views.py views --level lin_tile --out $(HANDOFF) $(HANDOFF_LEVELS)
 
 HANDOFF_LEVELS = --tile-results $(TILE_RESULTS) --tile-views $(TILE_VIEWS) --tile-sdc $(TILE_HANDOFF_VIEWS) \
   --top-results $(TOP_RESULTS) --top-views $(TOP_HANDOFF_VIEWS) --top-sdc $(TOP_HANDOFF_VIEWS)
@@ -49,7 +53,6 @@ HANDOFF_LEVELS = --tile-results $(TILE_RESULTS) --tile-views $(TILE_VIEWS) --til
 # which sign-off compares with release/ under [[rebuilt]]. They need no
 # sign-off run, so they stand in build/handoff before sign-off starts.
 handoff-views: tile-handoff-views top-handoff-views
-	$(PYTHON) scripts/handoff_views.py views --out $(HANDOFF) $(HANDOFF_LEVELS)
 
 # Every view of both levels with the manifest. The databases must be the ones
 # that the sign-off runs judged, whose parasitics are handed off.

@@ -103,6 +103,8 @@ def views(arguments):
     """The text views alone, which need no sign-off run, so that sign-off can compare them with release/"""
     out = Path(arguments.out)
     for level, results, level_views, sdc, signoff, generator, final_stage, view_stage in levels_of(arguments):
+        if arguments.level and level != arguments.level:
+            continue
         for source, name, corner, view, header in text_views(level, level_views, sdc, generator):
             copy(source, out / level / name, header)
 
@@ -197,6 +199,7 @@ def main():
     for level in ("tile", "top"):
         gather.add_argument(f"--{level}-signoff", required=True)
     gather.add_argument("--bumps", required=True)
+    text.add_argument("--level", choices=("lin_tile", "lin_top"), help="write this level's views only")
     publish = commands.add_parser("release")
     publish.add_argument("--handoff", required=True)
     publish.add_argument("--release", required=True)
