@@ -122,7 +122,7 @@ pictures:
 # the top's flow, which needs only the tile's views, so that the two together
 # use about 14 of the 15 cores. Every step runs, and the target fails at the
 # end if any of them failed.
-SIGNOFF_CHECKS := reset-check check-targets scan-shift scan-shift-self-test flat-timing clock-skew flat-timing-self-test
+SIGNOFF_CHECKS := reset-check check-targets scan-shift scan-shift-self-test flat-timing clock-skew flat-timing-self-test power-corners
 
 .PHONY: signoff signoff-tile signoff-top
 signoff-tile: tile-views

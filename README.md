@@ -105,6 +105,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make flat-timing` | Flat timing of the top with every tile's netlist and parasitics at its instance |
 | `make clock-skew` | Core clock skew over the registers of the top and all 16 tiles, from flat arrivals |
 | `make check-targets` | SLVT share, tile utilization, channels and tuning-word latency |
+| `make power-corners` | Power of both levels at SS, TT and FF at the sustained workload, from the activity and parasitics of each level's sign-off run |
 | `make handoff-views` | The text views of both levels (abstract, Liberty a corner, stand-alone constraints) in `build/handoff`, which need no sign-off run |
 | `make handoff` | GDS, abstract, Liberty, netlist, parasitics a corner, stand-alone constraints, bump map and a manifest of both levels in `build/handoff` |
 | `make handoff-check` | Checks the top's hand-off LEF, Liberty and SDC against the RTL's ports, the frozen outline, the pin edges and the budgets (`handoff-check-self-test` plants faults) |
