@@ -69,6 +69,7 @@ handoff-check:
 handoff-check-self-test:
 	$(PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --self-test
 
-# Text views and the manifest into release/, from build/handoff as it stands
+# Text views into release/ from build/handoff as it stands, checked against
+# the manifest and copied with it once make handoff has written one
 release:
 	$(PYTHON) scripts/handoff_views.py release --handoff $(HANDOFF) --release $(RELEASE)

@@ -167,23 +167,27 @@ def write_manifest(path, entries):
 
 
 def release(arguments):
+    """Text views into release/, and the manifest once make handoff has written it"""
     handoff = Path(arguments.handoff)
     manifest = handoff / "MANIFEST.toml"
-    if not manifest.is_file():
-        raise SystemExit(f"handoff_views: {manifest} is missing; make handoff writes it")
-    with open(manifest, "rb") as file:
-        listed = {entry["path"]: entry["sha256"] for entry in tomllib.load(file)["file"]}
+    listed = None
+    if manifest.is_file():
+        with open(manifest, "rb") as file:
+            listed = {entry["path"]: entry["sha256"] for entry in tomllib.load(file)["file"]}
+    else:
+        say(f"{manifest} is not written yet, so the views go without it; make handoff writes it")
     for name in RELEASED:
         source = handoff / name
-        if name not in listed:
-            raise SystemExit(f"handoff_views: {name} is not in {manifest}")
-        if not source.is_file() or sha256(source) != listed[name]:
+        if not source.is_file():
+            raise SystemExit(f"handoff_views: {source} is missing; make handoff-views writes it")
+        if listed is not None and (name not in listed or sha256(source) != listed[name]):
             raise SystemExit(f"handoff_views: {source} differs from {manifest}")
     target = Path(arguments.release)
     for name in RELEASED:
         copy(handoff / name, target / name)
-    copy(manifest, target / "MANIFEST.toml")
-    say(f"{len(RELEASED) + 1} files in {target}")
+    if listed is not None:
+        copy(manifest, target / "MANIFEST.toml")
+    say(f"{len(RELEASED) + (listed is not None)} files in {target}")
 
 
 def main():
