@@ -70,3 +70,17 @@ max = 52.127
 figure = "die_height_um"
 min = 89.602
 max = 89.602
+
+# The committed hand-off views of this level (make release) against the ones
+# that make tile-handoff-views has just written into build/handoff
+[[rebuilt]]
+committed = "release/lin_tile/lin_tile.lef"
+built = "build/handoff/lin_tile/lin_tile.lef"
+
+[[rebuilt]]
+committed = "release/lin_tile/lin_tile_*.lib"
+built = "build/handoff/lin_tile/lin_tile_*.lib"
+
+[[rebuilt]]
+committed = "release/lin_tile/lin_tile.*.sdc"
+built = "build/handoff/lin_tile/lin_tile.*.sdc"

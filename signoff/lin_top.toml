@@ -107,3 +107,17 @@ scheme = "qualified"
 from = ["u_ring.table_select", "u_ring.table_write", "u_ring.table_write_data", "u_ring.table_address"]
 to = ["u_coef_store.gen_sram[*].u_sram.u_macro.we_in", "u_coef_store.gen_sram[*].u_sram.u_macro.wd_in", "u_coef_store.gen_sram[*].u_sram.u_macro.addr_in", "u_coef_store.table_read_data"]
 reason = "table select, write, address and data, held stable by the four-phase request and used by the core only after the synchronized request"
+
+# The committed hand-off views of this level (make release) against the ones
+# that make top-handoff-views has just written into build/handoff
+[[rebuilt]]
+committed = "release/lin_top/lin_top.lef"
+built = "build/handoff/lin_top/lin_top.lef"
+
+[[rebuilt]]
+committed = "release/lin_top/lin_top_*.lib"
+built = "build/handoff/lin_top/lin_top_*.lib"
+
+[[rebuilt]]
+committed = "release/lin_top/lin_top.*.sdc"
+built = "build/handoff/lin_top/lin_top.*.sdc"

@@ -85,6 +85,32 @@ for {set round 1} {$round <= 8} {incr round} {
   utl::info FLW 975 [format "ECO setup round %d: %d cells to LVT, setup %.1f ps" $round [llength $cells] [sta::worst_slack -max]]
 }
 
+# Give the paths into the tiles a margin. The tile's views leave out the
+# derate and the real input edge inside the tile, so flat timing read tile
+# 13's coef[94] 37.6 ps worse than these views did (+14.1 against -23.5 ps).
+set tile_input_margin 45.0
+set tile_inputs [get_pins -of_objects [get_cells -filter "ref_name == lin_tile"] -filter "direction == input"]
+set swapped_tile 0
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -to $tile_inputs -group_path_count 2000 -endpoint_path_count 4 \
+    -slack_max $tile_input_margin]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set cells [top_eco_path_cells $paths L]
+  if {[llength $cells] == 0} {
+    break
+  }
+  foreach cell $cells {
+    set inst [lindex $cell 0]
+    $inst swapMaster [top_eco_variant $inst L]
+  }
+  incr swapped_tile [llength $cells]
+  set worst [get_property [lindex [find_timing_paths -path_delay max -to $tile_inputs] 0] slack]
+  utl::info FLW 979 [format "ECO tile input round %d: %d cells to LVT, worst tile input setup %.1f ps" \
+    $round [llength $cells] $worst]
+}
+
 # Slow down the hold paths where setup keeps a margin, and undo a swap that
 # takes setup below it
 set setup_margin 15.0
@@ -140,7 +166,7 @@ if {[sta::max_slew_violation_count] > 0} {
   }
 }
 
-utl::info FLW 977 "ECO: $swapped_up cells to LVT for setup, $swapped_down to RVT for hold, $swapped_slew to LVT for slew"
+utl::info FLW 977 "ECO: $swapped_up cells to LVT for setup, $swapped_tile for the tile inputs, $swapped_down to RVT for hold, $swapped_slew to LVT for slew"
 top_eco_summary end
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
