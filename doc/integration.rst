@@ -11,9 +11,9 @@ The function at the ports and registers is specified in :doc:`interface`.
 
 The block is not signed off yet. Its open items are listed at the end of this
 page, with the figures of the last build (``runs/lin_top_closure.rst``). The
-other figures of the top come from the routed database of an earlier closure
-run, recorded in ``runs/lin_top_route.rst``, and from its whole
-sign-off run (``signoff run signoff/lin_top.toml``, report
+other figures of the top come from the routed database of commit 623c079,
+recorded in ``runs/lin_top_closure.rst``, and from its whole sign-off run
+(``signoff run signoff/lin_top.toml``, report
 ``build/signoff/lin_top.full/report.json``). They will change with the next
 closure run, so each topic keeps them in a small table of its own. Figures of
 the tile come from its sign-off run (``build/signoff/lin_tile.full/report.json``),
@@ -145,22 +145,22 @@ range from each Liberty view (``min_clock_tree_path`` to
      - Insertion FF (ps)
    * - ``clk``, top
      - 889 ps functional, 10 ns in scan shift
-     - 523.5, 403.7, 335.9
-     - 474.4 to 674.5
-     - 364.1 to 522.2
-     - 302.2 to 439.3
+     - 471.8, 365.8, 305.9
+     - 436.9 to 573.5
+     - 340.1 to 450.6
+     - 285.1 to 382.2
    * - ``ring_clk``, top
      - 10 ns
-     - 195.6, 156.8, 136.6
-     - 157.8 to 377.6
-     - 121.6 to 319.3
-     - 102.6 to 283.8
+     - 185.5, 148.3, 129.3
+     - 151.6 to 243.8
+     - 117.7 to 207.7
+     - 100.5 to 188.9
    * - ``clk``, tile
      - 889 ps functional, 10 ns in scan shift
-     - 173.8, 128.5, 104.1
-     - 136.0 to 184.5
-     - 102.3 to 142.1
-     - 83.1 to 118.7
+     - 187.1, 137.3, 110.4
+     - 154.3 to 196.1
+     - 116.1 to 147.5
+     - 92.8 to 121.7
 
 At the block's ``clk`` pin the budgets therefore come to the windows below,
 in ps after the clock edge at the pin. An input must be stable from the edge
@@ -178,19 +178,19 @@ windows of the corner that you time.
      - Output valid by, SS / TT / FF
    * - Samples in (``sample_in``, ``sample_in_valid``)
      - 356 ps, hold 0
-     - 879.5 / 759.7 / 691.9
-     - 523.5 / 403.7 / 335.9
+     - 827.8 / 721.8 / 661.9
+     - 471.8 / 365.8 / 305.9
      -
    * - Tuning word (``tune_in``)
      - 489 ps, hold 0
-     - 1012.5 / 892.7 / 824.9
-     - 523.5 / 403.7 / 335.9
+     - 960.8 / 854.8 / 794.9
+     - 471.8 / 365.8 / 305.9
      -
    * - Samples out (``sample_out``, ``sample_out_valid``)
      - 444 ps, hold 0
      -
      -
-     - 968.5 / 848.7 / 780.9
+     - 916.8 / 810.8 / 750.9
    * - Core scan chains 0 to 15, functional mode
      - as samples in and out
      - as samples in
@@ -198,9 +198,9 @@ windows of the corner that you time.
      - as samples out
    * - Ring ports and ring scan chain 16
      - 4 ns in and out on ``ring_clk``, hold 0
-     - 4195.6 / 4156.8 / 4136.6
-     - 195.6 / 156.8 / 136.6
-     - 6195.6 / 6156.8 / 6136.6
+     - 4185.5 / 4148.3 / 4129.3
+     - 185.5 / 148.3 / 129.3
+     - 6185.5 / 6148.3 / 6129.3
    * - Every port in scan shift
      - 4 ns in and out on the port's clock, hold 0
      - mean arrival + 4000
@@ -216,8 +216,8 @@ asynchronous at assertion. Each is bounded to one cycle of its own clock
 
 The Liberty views carry the block's port timing at each corner.
 ``make handoff-check`` holds each view's setup, hold and clock-to-output arcs to
-the budgets above. It passed on the top's views of the last closure run, with
-the worst margins below.
+the budgets above. Its Liberty checks passed at every corner on the top's views
+of commit 623c079, with the worst margins below.
 
 .. list-table::
    :header-rows: 1
@@ -227,26 +227,27 @@ the worst margins below.
      - TT
      - FF
    * - Input setup, ``clk``
-     - +77.9 ps (``tune_in[6]``)
-     - +187.5 ps (``tune_in[6]``)
-     - +244.8 ps (``tune_in[6]``)
+     - +112.7 ps (``tune_in[13]``)
+     - +204.3 ps (``tune_in[13]``)
+     - +250.3 ps (``tune_in[12]``)
    * - Input hold, ``clk``
-     - +89.4 ps (``scan_in[5]``)
-     - +63.1 ps (``scan_in[5]``)
-     - +42.9 ps (``scan_in[15]``)
+     - +128.8 ps (``scan_in[5]``)
+     - +85.1 ps (``scan_in[5]``)
+     - +62.2 ps (``scan_in[5]``)
    * - Output, ``clk``
-     - +13.4 ps (``sample_out[78]``)
-     - +99.6 ps (``sample_out[72]``)
-     - +138.0 ps (``sample_out[72]``)
+     - +29.1 ps (``scan_out[11]``)
+     - +121.8 ps (``scan_out[11]``)
+     - +177.7 ps (``scan_out[11]``)
 
 The check adds the mean arrival to each arc without on-chip variation. Timed
 flat with the stand-alone SDC, as sign-off times them, the same ports can show
 less margin. At SS, OpenSTA with the netlist, the sign-off SPEF and
-``lin_top.func.sdc`` gives ``tune_in[6]`` +3.8 ps of setup slack where the view
-gives +77.9 ps, and ``sample_out[78]`` +22.2 ps where the view gives +13.4 ps.
-Time the interface ports flat if you need the last few picoseconds. Each
-output arc of the views has a single table, so the views give no separate early
-clock-to-output for an output hold check.
+``lin_top.func.sdc`` gives ``tune_in[13]`` +42.4 ps of setup slack where the
+view gives +112.7 ps, and ``sample_out[79]`` +43.0 ps where the view gives a
+margin of +34.1 ps. The worst output of the views, ``scan_out[11]``, has a
+slack of +32.8 ps flat. Time the interface ports flat if you need the last few
+picoseconds. Each output arc of the views has a single table, so the views give
+no separate early clock-to-output for an output hold check.
 
 Notch and keep-outs
 -------------------
@@ -278,9 +279,19 @@ VSS bumps, and each is centred on an M9 strap of its net. The bump map is
 ``build/handoff/lin_top/lin_top.bumps.toml``, written by ``make bumps`` from the
 floorplan.
 
-Power at the sustained workload, one block a cycle, comes from the sign-off
-runs. Each tile counts in the top with the power of its own run, and the
-SRAMs count with their Liberty power, so the top's figure is an estimate.
+Power at the sustained workload, one block a cycle, is computed on the
+databases, parasitics and activity of the sign-off runs ``lin_tile.full`` and
+``lin_top.full``. The TT figures are those of sign-off's power check, and the
+SS and FF figures come from ``make power-corners``, which repeats that check at
+the other two corners. Each tile counts in the top with its own figure at the
+same corner, and each SRAM with its Liberty power and the 5 mW that the
+sign-off configuration adds. The SRAM's power model is typical only, so the
+top's figures are estimates.
+
+The top's run of this build found no finished run of the tile, so its power
+check counted the tiles at no power and gave 42.1 mW. The top's TT figure
+below comes from ``make power-corners`` instead, which gives the same figures
+as that check for the top's own cells and adds the tiles.
 
 .. list-table::
    :header-rows: 1
@@ -291,14 +302,14 @@ SRAMs count with their Liberty power, so the top's figure is an estimate.
      - FF
      - Run
    * - ``lin_tile``, one instance
-     - not run
-     - 6.12 mW
-     - not run
+     - 5.05 mW
+     - 6.13 mW
+     - 8.12 mW
      - ``lin_tile.full``
    * - ``lin_top``, whole block
-     - not run
-     - 138.8 mW, of which 122.5 mW in the tiles and SRAMs
-     - not run
+     - 119.5 mW, of which 95.7 mW in the tiles and SRAMs
+     - 140.1 mW, of which 113.1 mW in the tiles and SRAMs
+     - 177.2 mW, of which 144.9 mW in the tiles and SRAMs
      - ``lin_top.full``
 
 The 3% static IR-drop limit is shared out as 1% inside the tile and 2% in the
@@ -314,19 +325,23 @@ top, from the bumps to the tiles' pins, because the drops add.
      - Run
    * - ``lin_tile``
      - worse of VDD and VSS
-     - 0.315% (2.2 mV)
+     - 0.318% (2.2 mV)
      - 1%
      - ``lin_tile.full``
    * - ``lin_top``
      - VDD
-     - 1.99% (13.9 mV)
+     - 1.18% (8.2 mV), without the tiles' current
      - 2%
      - ``lin_top.full``
    * - ``lin_top``
      - VSS
-     - 1.55% (10.9 mV)
+     - 0.99% (6.9 mV), without the tiles' current
      - 2%
      - ``lin_top.full``
+
+The top's drops were computed at the 42.1 mW of its run, in which the tiles drew
+no current, so they are low. The build of commit 79ba449, at 140.1 mW with
+every tile counted, gave 1.24% on VDD and 1.05% on VSS.
 
 Resets and start-up
 -------------------
