@@ -9,16 +9,16 @@ register ring clock ``ring_clk``, and it is supplied through bumps on M9. This
 page tells you how to place, connect, time, supply, start and test the block.
 The function at the ports and registers is specified in :doc:`interface`.
 
-The block is not signed off yet. Its open items are listed at the end of this
-page, with the figures of the last build (``runs/lin_top_closure.rst``). The
-other figures of the top come from the routed database of commit 623c079,
-recorded in ``runs/lin_top_closure.rst``, and from its whole sign-off run
-(``signoff run signoff/lin_top.toml``, report
-``build/signoff/lin_top.full/report.json``). They will change with the next
-closure run, so each topic keeps them in a small table of its own. Figures of
-the tile come from its sign-off run (``build/signoff/lin_tile.full/report.json``),
-which gave SIGNOFF PASS. Figures that rest on the SRAM's typical-only timing
-view or on its Liberty power are estimates.
+Release 1.0 (commit 623c079) is signed off at both levels: ``signoff run
+--release`` gave SIGNOFF PASS on ``lin_tile`` and on ``lin_top`` in both
+modes. The figures of the top on this page come from the routed database of
+that commit, recorded in ``runs/lin_top_closure.rst``, and from its release
+run (``signoff run signoff/lin_top.toml --release``, report
+``build/signoff/lin_top.release/report.json``). Figures of the tile come from
+its release run (``build/signoff/lin_tile.full/report.json``). Figures that
+rest on the SRAM's typical-only timing view or on its Liberty power are
+estimates. :doc:`release_notes` lists what the release closes and leaves
+open.
 
 Views
 -----
@@ -129,7 +129,7 @@ Every port budget counts from the mean clock arrival at the registers, not from
 the clock pin. An input budget of ``B`` means that the data may change up to
 ``B`` ps after the clock edge has reached the registers on average, which is
 the mean arrival after the edge at the clock pin. The table gives the mean
-arrival from each level's sign-off run (``lin_top.full``, ``lin_tile.full``),
+arrival from each level's sign-off run (``lin_top.release``, ``lin_tile.full``),
 which the stand-alone SDCs repeat in their headers, and the insertion delay
 range from each Liberty view (``min_clock_tree_path`` to
 ``max_clock_tree_path``).
@@ -281,17 +281,12 @@ floorplan.
 
 Power at the sustained workload, one block a cycle, is computed on the
 databases, parasitics and activity of the sign-off runs ``lin_tile.full`` and
-``lin_top.full``. The TT figures are those of sign-off's power check, and the
+``lin_top.release``. The TT figures are those of sign-off's power check, and the
 SS and FF figures come from ``make power-corners``, which repeats that check at
 the other two corners. Each tile counts in the top with its own figure at the
 same corner, and each SRAM with its Liberty power and the 5 mW that the
 sign-off configuration adds. The SRAM's power model is typical only, so the
 top's figures are estimates.
-
-The top's run of this build found no finished run of the tile, so its power
-check counted the tiles at no power and gave 42.1 mW. The top's TT figure
-below comes from ``make power-corners`` instead, which gives the same figures
-as that check for the top's own cells and adds the tiles.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +305,7 @@ as that check for the top's own cells and adds the tiles.
      - 119.5 mW, of which 95.7 mW in the tiles and SRAMs
      - 140.1 mW, of which 113.1 mW in the tiles and SRAMs
      - 177.2 mW, of which 144.9 mW in the tiles and SRAMs
-     - ``lin_top.full``
+     - ``lin_top.release``
 
 The 3% static IR-drop limit is shared out as 1% inside the tile and 2% in the
 top, from the bumps to the tiles' pins, because the drops add.
@@ -330,18 +325,14 @@ top, from the bumps to the tiles' pins, because the drops add.
      - ``lin_tile.full``
    * - ``lin_top``
      - VDD
-     - 1.18% (8.2 mV), without the tiles' current
+     - 1.24% (8.7 mV)
      - 2%
-     - ``lin_top.full``
+     - ``lin_top.release``
    * - ``lin_top``
      - VSS
-     - 0.99% (6.9 mV), without the tiles' current
+     - 1.05% (7.4 mV)
      - 2%
-     - ``lin_top.full``
-
-The top's drops were computed at the 42.1 mW of its run, in which the tiles drew
-no current, so they are low. The build of commit 79ba449, at 140.1 mW with
-every tile counted, gave 1.24% on VDD and 1.05% on VSS.
+     - ``lin_top.release``
 
 Resets and start-up
 -------------------
@@ -530,30 +521,26 @@ output.
 Open items
 ----------
 
-These items are open on the top. The tile is signed off. The figures come from
-the build of commit 79ba449 (``runs/lin_top_closure.rst``), where sign-off's
-own timing meets setup, hold and port skew, every scan port has its buffer and
-the IR drop is 1.24% on VDD.
+Sign-off leaves nothing open at either level, and ``signoff/pending`` is
+empty. Flat timing meets setup at SS and hold at FF at every tile (worst
++11.2 ps setup inside the tiles, +14.7 ps on a tile input, +3.5 ps hold), and
+the core skew across the hierarchy is 74.5 ps at SS and 49.2 ps at FF, within
+its 100 ps (``make flat-timing``, ``make clock-skew``). The items below are
+limits of the hand-off rather than misses.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
-     - Limit
-     - Run
-   * - Slew at the tiles' data inputs, SS
-     - 5 ``coef`` pins of tiles 13 and 14 over, worst 0.2047 ns
-     - 0.15 ns, from the tile's views
-     - ``lin_top.full``
-   * - Flat timing across the hierarchy
-     - broadcast setup -30.8 ps at SS (tile 13) and -0.3 ps (tile 0), hold
-       +3.7 ps at FF
-     - 0
-     - ``make flat-timing``
-
-Core skew across the hierarchy is 72.5 ps at SS and 48.3 ps at FF, within its
-100 ps (``make clock-skew``). Where another topic of this page quotes the
-routed database of commit 977c682 (``runs/lin_top_route.rst``), its figures
-have not been read again on this build.
-Sign-off's ``signoff/pending`` holds the same items with their causes.
+     - What stands
+   * - SRAM views
+     - ``fakeram_256x128`` has no layout and a typical timing view only. The
+       GDS holds its abstract, its delays carry 10% each way, and its power is
+       the Liberty figure at every corner.
+   * - Tile inputs timed on the views
+     - Flat timing read one tile input 37.6 ps worse than the top's timing on
+       the tiles' views. The top keeps 45 ps of setup margin on the paths into
+       the tiles for it. Time a changed top flat.
+   * - Rebuild in one go
+     - ``make signoff`` from a clean checkout has not been run on the release
+       commit. See :doc:`release_notes`.

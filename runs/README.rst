@@ -154,3 +154,12 @@ column.
      - 0
      - 0 after seven passes
      - 27,523 cells, core skew 72.5 ps at SS
+   * - `lin_top on the second global-route repair and the tile-input ECO margin, release runs <lin_top_closure.rst>`_
+     - 1d66031, ECO 623c079
+     - GDS, whole sign-off runs with ``--release`` at both levels, SIGNOFF PASS at both
+     - +12.7 ps
+     - 0
+     - +3.5 ps
+     - 0
+     - 0 after seven passes
+     - 27,607 cells, core skew 74.5 ps at SS, flat timing met at every tile

@@ -1,0 +1,128 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Kasolite-LIN is commit 623c079. It holds the linearizer of
+one digitizer channel hardened in ASAP7 as ``lin_top``: 16 instances of the
+tile ``lin_tile``, three ``fakeram_256x128`` SRAMs and the shared logic, in a
+notched die of 262.496 x 507.303 um, clocked at 889 ps (1.125 GHz).
+
+Both levels pass sign-off on that commit. ``signoff run --release``, which
+fails on any open item, gave SIGNOFF PASS on ``lin_tile`` (run
+``lin_tile.full``) and on ``lin_top`` (run ``lin_top.release``). Nothing stands in
+``signoff/pending``. Flat timing of the whole block, with every tile's netlist
+and parasitics, meets setup at SS and hold at FF at every tile, and the core
+clock skew across the hierarchy is within its 100 ps.
+
+The views that you integrate against are committed under ``release/``: each
+level's abstract, its Liberty views at SS, TT and FF, and its stand-alone
+constraints of the functional and scan shift modes. Both sign-off
+configurations compare them with the views rebuilt from the databases, under
+``[[rebuilt]]``. ``release/MANIFEST.toml`` lists these and the views that stay
+build products (GDS, Verilog netlists, SPEF of each corner and the M9 bump
+map) with their checksums and the runs that wrote them. How to use them is
+described in :doc:`integration`. The manifest names commit 0df3007, which
+differs from the release commit only in ``doc/integration.rst``.
+
+Closed
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - ``lin_tile`` sign-off, both modes
+     - SIGNOFF PASS, setup +11.2 ps at SS, hold +7.9 ps at FF
+     - ``signoff run signoff/lin_tile.toml --release``
+   * - ``lin_top`` sign-off, both modes
+     - SIGNOFF PASS, setup +12.7 ps at SS, hold +3.5 ps at FF
+     - ``signoff run signoff/lin_top.toml --release``
+   * - Flat timing across the hierarchy
+     - broadcast, window, advance and result met at every tile, worst +14.7
+       ps setup at SS (tile 13 broadcast), design +11.2 ps setup at SS and
+       +3.5 ps hold at FF
+     - ``make flat-timing``
+   * - Core clock skew across the hierarchy
+     - 74.5 ps at SS and 49.2 ps at FF, against 100 ps
+     - ``make clock-skew``
+   * - Scan chains flushed on the routed netlists
+     - 21 of 21 chains (4 in the tile, 17 in the top)
+     - ``make scan-shift``
+   * - SLVT share, channels, tuning-word latency
+     - SLVT 0.25% of the tile and 0% of the top against 25%, channels 9.758 to 9.985 um against 10 um, tuning word to coefficients in 6 cycles against 8
+     - ``make check-targets``
+   * - Hand-off QA of the top's views
+     - 17 of 17 items, on the views and manifest of ``make handoff``
+     - ``make handoff-check``
+   * - Power at the sustained workload, TT
+     - tile 6.13 mW, top 140.1 mW (SS 5.05 and 119.5 mW, FF 8.12 and 177.2 mW)
+     - sign-off's power check, ``make power-corners``
+   * - Static IR drop
+     - tile 0.32% against 1%, top 1.24% on VDD and 1.05% on VSS against 2%
+     - sign-off's ir check
+
+Open
+~~~~
+
+- ``make signoff``, which rebuilds every result from a clean checkout in one
+  go, has not been run on this commit, because it takes more than six hours at
+  8 threads. A run on commit c4df5be, whose flow differs from this one only in
+  the ECO's margin on the tile inputs, rebuilt the tile's views bit for bit,
+  signed the tile off (SIGNOFF PASS), rebuilt the top's placement and clock
+  tree bit for bit, and repeated the top's detailed route pass for pass
+  (518,214 um of wire, 273,829 vias). It was stopped in the top's finishing
+  step.
+- ``runs/signoff.csv`` holds the top's figures of the previous build. The
+  release run compares with them and found this build's within 2%, but they
+  were not written again with ``--record``, because a release run can't
+  record.
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAM is ``fakeram_256x128`` from the ASAP7 platform, an abstract without
+  layout, whose timing view is typical only. The top's GDS has no SRAM layout,
+  its timing derates the SRAM's delays by 10% each way, and its power uses the
+  SRAM's typical Liberty power, so the top's power and the timing of the SRAM
+  paths are estimates.
+- The top's own sign-off reads the tiles from their Liberty views. Flat timing
+  with every tile's netlist and parasitics read tile inputs up to 37.6 ps worse
+  than the views on one build, which the ECO's 45 ps margin on the paths into
+  the tiles covers. A later build that moves the channel buffers needs flat
+  timing again.
+- Two mutants survive the testbench, because no input can make them change an
+  output (see :doc:`integration`).
+
+Rebuilding
+~~~~~~~~~~
+
+Every result comes from the committed files with the tools that the README
+names. The thread counts are fixed (8 in both flows), and runs repeat exactly
+only at these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Command
+   * - Tests of CI (bench, coverage, mutants, flows through placement)
+     - ``make test``
+   * - ``lin_tile`` to GDS and its views
+     - ``make tile-views``
+   * - ``lin_top`` to GDS
+     - ``make top-final``
+   * - Sign-off of each level
+     - ``signoff run signoff/lin_tile.toml --release --out build/signoff/lin_tile.full``,
+       then the same for ``lin_top``; the top reads the tile's finished run
+   * - Flat timing, core skew, scan shift, targets, power at each corner
+     - ``make flat-timing clock-skew scan-shift check-targets power-corners``
+   * - Hand-off views, manifest and their QA
+     - ``make handoff handoff-check``
+   * - Release views and manifest in ``release/``
+     - ``make release``
+   * - All of the above, from a clean checkout
+     - ``make signoff``

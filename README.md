@@ -1,5 +1,7 @@
 # Kasolite-LIN
 
+Release 1.0, commit 623c079, signed off at both levels ([release notes](doc/release_notes.rst)).
+
 Kasolite-LIN is the frequency-dependent Volterra linearizer of one input channel
 of an 18 GS/s instrument digitizer. In every cycle of its 1.125 GHz clock it
 takes 16 samples of 12 bits and a tuning word, and returns 16 corrected samples
@@ -13,31 +15,35 @@ the shared logic.
 
 ## Status
 
+Release 1.0 is commit 623c079. Both levels are signed off: `signoff run
+--release` gave SIGNOFF PASS on `lin_tile` and on `lin_top`, in both modes, on
+that commit, and nothing stands in `signoff/pending`. The views that a chip
+team integrates against are in `release/`, and the
+[release notes](doc/release_notes.rst) list what is closed and open.
+
 The RTL of both levels is frozen at commit 38f0c34, and so are the outlines
 that the tile's starting utilization of 58% gives: the tile is 52.127 x 89.602
 um, and the die is 262.496 x 507.303 um with its northeast notch of 65.624 x
-169.101 um. Later changes go to the flow and its scripts only.
+169.101 um. Later changes went to the flow and its scripts only.
 
-Both levels are routed to GDS, and a whole `signoff` run has been made on each,
-in both modes. The tile is signed off: its whole run with `--record` on the
-build of its gated-subtree balancing gave SIGNOFF PASS
-([tile clock balancing](runs/lin_tile_clock_balance.rst)).
+The figures below come from the build of the release commit (the top from its
+global-route step on the flow of commit 1d66031, its ECO and finishing on
+623c079, the tile of [tile clock balancing](runs/lin_tile_clock_balance.rst))
+and from the two `--release` runs, `lin_tile.full` and `lin_top.release`, unless
+the table names another run ([closure](runs/lin_top_closure.rst)). Figures
+from the top's own run rest on the tile's Liberty views and on the SRAM's
+typical-only timing view, so they are estimates. Flat timing, which reads
+every tile's netlist and parasitics, gives the figures that include the
+inside of the tiles.
 
-The top is not signed off. On the build of commit 79ba449 (the balanced tile's
-views, a planned clock tree with leaf copies, and a Vt-swap ECO on the routed
-database) sign-off's own timing meets setup and hold, port skew, the scan
-port buffers, the routing rules, the GDS against the database and the IR
-drop. One item stays open in `signoff/pending`: five `coef` inputs of tiles
-13 and 14 reach the tiles with edges of up to 205 ps against the views' 150
-ps. Flat timing misses broadcast setup by 30.8 ps at tile 13 and 0.3 ps at
-tile 0 behind the same edges, and the core skew across the hierarchy is 72.5
-ps at SS and 48.3 ps at FF. Commit 1d66031 repairs those edges on the global
-routes, which a trial of that step confirmed, but the top has not been routed
-with it ([closure](runs/lin_top_closure.rst)). The figures in the table below come
-from the build of commit 79ba449 unless the table names another. Figures from the top's own
-run rest on the tile's Liberty views and on the SRAM's typical-only timing
-view, so they are estimates. Flat timing, which reads every tile's netlist
-and parasitics, gives the figures that include the inside of the tiles.
+`make signoff`, which rebuilds all of this from a clean checkout in one go,
+was started on commit c4df5be, whose flow differs from the release's only in
+the ECO's margin on the tile inputs. It rebuilt the tile's views bit for bit and
+signed the tile off, rebuilt the top's placement and clock tree bit for bit,
+and its detailed route repeated the release build's passes to the same wire
+length. It was stopped in the top's finishing step, because the whole run
+takes more than six hours at 8 threads. It has not been run on the release
+commit.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -51,15 +57,15 @@ and parasitics, gives the figures that include the inside of the tiles.
 | Tile cells at synthesis | about 26,000 | 23,507 | [tile placement](runs/lin_tile_place.rst) |
 | Top cells at synthesis | about 17,000 | 17,073 | [top placement](runs/lin_top_place.rst) |
 | Tile starting utilization | 58% | 58.1% | [tile placement](runs/lin_tile_place.rst) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | [tile routing](runs/lin_tile_route.rst) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, `--release` on commit 623c079 | [closure](runs/lin_top_closure.rst) |
 | Tile setup at SS, hold at FF, extracted | met | +11.2 ps, +7.9 ps | [tile clock balancing](runs/lin_tile_clock_balance.rst) |
-| Tile static IR drop | 1% of the 3% | 0.32% | [tile routing](runs/lin_tile_route.rst) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical open (5 tile inputs over their slew limit), lvs failed only on its stale open row, since removed | [closure](runs/lin_top_closure.rst) |
-| Top setup at SS, hold at FF, extracted | met | +0.6 ps, +3.7 ps in sign-off | [closure](runs/lin_top_closure.rst) |
+| Tile static IR drop | 1% of the 3% | 0.32% | `lin_tile.full` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, `--release` on commit 623c079 (run `lin_top.release`) | [closure](runs/lin_top_closure.rst) |
+| Top setup at SS, hold at FF, extracted | met | +12.7 ps, +3.5 ps in sign-off | [closure](runs/lin_top_closure.rst) |
 | Top static IR drop from the bumps | 2% of the 3% | 1.24% VDD, 1.05% VSS | [closure](runs/lin_top_closure.rst) |
-| Core skew across the hierarchy | 100 ps | 72.5 ps at SS, 48.3 ps at FF | `make clock-skew`, [closure](runs/lin_top_closure.rst) |
-| Flat timing across the hierarchy | met | broadcast setup -30.8 ps at SS (tile 13), -0.3 ps (tile 0); hold +3.7 ps at FF | `make flat-timing`, [closure](runs/lin_top_closure.rst) |
-| Scan chains flushed | every chain | 4 of 4 tile, 17 of 17 top, on the routed netlists | `make scan-shift` |
+| Core skew across the hierarchy | 100 ps | 74.5 ps at SS, 49.2 ps at FF | `make clock-skew`, [closure](runs/lin_top_closure.rst) |
+| Flat timing across the hierarchy | met | met at every tile; worst setup +11.2 ps at SS, tile inputs +14.7 ps (tile 13 broadcast); hold +3.5 ps at FF | `make flat-timing`, [closure](runs/lin_top_closure.rst) |
+| Scan chains flushed | every chain | 21 of 21 (4 tile, 17 top), on the routed netlists | `make scan-shift` |
 | SLVT share | 25% max per level | 0.25% tile, 0% top | `make check-targets` on the routed levels |
 | Channels between tiles | 10 um max | 9.758 to 9.985 um | `make check-targets` |
 | Outline | notched, tiles rectangular | tile 52.1 x 89.6 um, die 262.5 x 507.3 um | [top placement](runs/lin_top_place.rst) |
@@ -68,12 +74,12 @@ The first routed top (commit 977c682) missed flat broadcast setup by up to
 130.6 ps and core skew by 18 ps. Its tile views set no limit on the edge at
 their inputs, so no repair saw nets that reached the tiles with edges of up to
 1.2 ns, and the stock clock tree spread its gated branches over 118 ps. The
-views now limit the edge to 150 ps, and the top's clock tree is planned. What
-is left are five `coef` nets of row 4 whose edges the hold repair on the
-global routes slowed again after the slew repair. A second slew repair after
-the hold repair cleared them in a trial on the global routes, at a cost in
-setup that a further timing repair must win back, and that build is the next
-step.
+views now limit the edge to 150 ps, the top's clock tree is planned, the
+global-route step repairs slew, setup and hold once more after its hold
+repair, and the ECO gives the paths into the tiles 45 ps of setup margin on
+the views, which flat timing reads up to 37.6 ps more pessimistically. The top
+draws 140.1 mW at TT at the sustained workload (`make power-corners` gives SS
+and FF, see the [integration notes](doc/integration.rst)).
 
 Two mutants survive and are listed, because no input can make them change an
 output. At the top, bit 0 of one interpolator sum is inverted without a carry,
