@@ -542,5 +542,6 @@ limits of the hand-off rather than misses.
        the tiles' views. The top keeps 45 ps of setup margin on the paths into
        the tiles for it. Time a changed top flat.
    * - Rebuild in one go
-     - ``make signoff`` from a clean checkout has not been run on the release
-       commit. See :doc:`release_notes`.
+     - ``make signoff`` from a clean checkout of commit 80a7b98 (the release
+       flow) passed every step and gave the release build's figures. See
+       :doc:`release_notes`.

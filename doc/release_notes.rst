@@ -68,18 +68,15 @@ Closed
 Open
 ~~~~
 
-- ``make signoff``, which rebuilds every result from a clean checkout in one
-  go, has not been run on this commit, because it takes more than six hours at
-  8 threads. A run on commit c4df5be, whose flow differs from this one only in
-  the ECO's margin on the tile inputs, rebuilt the tile's views bit for bit,
-  signed the tile off (SIGNOFF PASS), rebuilt the top's placement and clock
-  tree bit for bit, and repeated the top's detailed route pass for pass
-  (518,214 um of wire, 273,829 vias). It was stopped in the top's finishing
-  step.
-- ``runs/signoff.csv`` holds the top's figures of the previous build. The
-  release run compares with them and found this build's within 2%, but they
-  were not written again with ``--record``, because a release run can't
-  record.
+- Nothing stands open. ``make signoff``, which rebuilds every result from a
+  clean checkout in one go, ran on commit 80a7b98, whose flow, scripts,
+  constraints and RTL are this commit's (the commits between them change
+  records, documents and ``release/`` only). Every step passed in 2 h 40 min
+  at 8 threads, and every figure above came out equal to the release build's.
+  ``runs/signoff.csv`` holds that run's figures, written by ``signoff run
+  --record`` of each level on its databases. The GDS and SPEF that it wrote
+  differ from the manifest's checksums in their time stamps and date header;
+  the other 15 files of the manifest have its checksums.
 
 Known limits
 ~~~~~~~~~~~~

@@ -163,3 +163,12 @@ column.
      - 0
      - 0 after seven passes
      - 27,607 cells, core skew 74.5 ps at SS, flat timing met at every tile
+   * - `make signoff from a clean checkout <make_signoff_80a7b98.rst>`_
+     - 80a7b98 (flow of 623c079)
+     - GDS of both levels, sign-off of both, every project check and the hand-off, in one go; then ``--record`` at both levels
+     - +12.7 ps
+     - 0
+     - +3.5 ps
+     - 0
+     - 0 after seven passes
+     - every figure equal to the release build's; 2 h 40 min at 8 threads

@@ -368,17 +368,10 @@ The top's TT power is 140.146 mW, against 140.105 mW on the previous build. The 
 tile at 6.13 mW, gives 1.24% (8.7 mV) on VDD and 1.05% (7.4 mV) on VSS from the
 bumps, against 2%.
 
-Not done
---------
+Rebuild from a clean checkout
+-----------------------------
 
-``make signoff`` was not run on the release commit. A clean checkout of
-commit c4df5be ran it at 8 threads (``nice`` 10, beside this build), whose
-flow differs only in the ECO's margin on the tile inputs. It rebuilt the
-tile's views bit for bit and signed the tile off (SIGNOFF PASS, 28 passed),
-wrote ``3_place.odb`` and ``4_cts.odb`` of the top bit for bit, and its
-detailed route went through the same passes (7,357, 1,021, 603, 21, 1, 1, 0)
-to the same 518,214 um of wire and 273,829 vias. It was stopped in the top's
-finishing step to land this session; a whole run takes more than six hours.
-``runs/signoff.csv`` was not written again for the top: a release run can't
-record, and the release run's record check found this build's figures within
-2% of the previous build's.
+``make signoff`` ran afterwards from a clean checkout of commit 80a7b98,
+whose flow is this build's, and reproduced every figure above; its record is
+:doc:`make_signoff_80a7b98`. ``runs/signoff.csv`` was written again with
+``--record`` on that run's databases.

@@ -19,16 +19,16 @@ lin_top,bench_blocks_per_cycle,1
 lin_top,bench_tune_latency_cycles,6
 lin_top,bench_workload_end_ns,6487
 lin_top,bench_workload_start_ns,3731.1
-lin_top,cell_area_um2,3814.55
+lin_top,cell_area_um2,3830.02
 lin_top,core_area_um2,131443
 lin_top,die_area_um2,133165
 lin_top,excepted_endpoints,2716
 lin_top,exceptions,18
-lin_top,hold_slack_ns,0.003701
+lin_top,hold_slack_ns,0.00354
 lin_top,max_delays_ns,10.889
 lin_top,period_ns,0.889
-lin_top,power_mw,140.105
-lin_top,setup_slack_ns,0.000557
+lin_top,power_mw,140.146
+lin_top,setup_slack_ns,0.01274
 lin_top,synth_cells,17073
 lin_top,timed_endpoints,21376
-lin_top,wire_length_um,518510
+lin_top,wire_length_um,518215

@@ -37,13 +37,12 @@ every tile's netlist and parasitics, gives the figures that include the
 inside of the tiles.
 
 `make signoff`, which rebuilds all of this from a clean checkout in one go,
-was started on commit c4df5be, whose flow differs from the release's only in
-the ECO's margin on the tile inputs. It rebuilt the tile's views bit for bit and
-signed the tile off, rebuilt the top's placement and clock tree bit for bit,
-and its detailed route repeated the release build's passes to the same wire
-length. It was stopped in the top's finishing step, because the whole run
-takes more than six hours at 8 threads. It has not been run on the release
-commit.
+ran on commit 80a7b98, whose flow, scripts, constraints and RTL are the
+release commit's: every step passed in 2 h 40 min at 8 threads, and every
+figure below came out equal to the release build's
+([clean run](runs/make_signoff_80a7b98.rst)). `runs/signoff.csv` holds that
+run's figures, written by a `signoff run --record` of each level on its
+databases.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -106,7 +105,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make top-grt` | `lin_top` through the planned clock tree and global routing with its repair, on the routed tile's views |
 | `make top-final` | `lin_top` through detailed routing, the timing ECO, fill and GDS |
 | `make top-eco` | Timing ECO on the extracted routes of the top, by swaps between RVT and LVT cells that keep every wire |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff` on each (the tile's beside the top's flow), the project's own checks below with their self-tests, and the hand-off views with their checks. It takes more than six hours at 8 threads, most of it in the top's repair on the global routes and its detailed routing, which alone ran over two hours on the last build |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff` on each (the tile's beside the top's flow), the project's own checks below with their self-tests, and the hand-off views with their checks. It took 2 h 40 min at 8 threads from a clean checkout of commit 80a7b98, most of it in the top's detailed routing (42 min) and the sign-off runs |
 | `make scan-shift` | Flushes a pattern through every scan chain of both routed netlists (`scan-shift-self-test` cuts one) |
 | `make flat-timing` | Flat timing of the top with every tile's netlist and parasitics at its instance |
 | `make clock-skew` | Core clock skew over the registers of the top and all 16 tiles, from flat arrivals |
