@@ -447,7 +447,9 @@ exactly on a rail without saturating sets it too.
 * Clear it by writing ``CLIP`` = 1 before the next sweep. The node answers
   about four ``ring_clk`` cycles after it takes the write, once the core has
   cleared the flag, and a read after the answer returns 0 unless a block has
-  clipped since. A second clear right after the first waits a few cycles
+  clipped since. Since the compare is registered a cycle ahead of the flag, a
+  clipped block that left ``sample_out`` up to two ``clk`` edges before the
+  core took the clear counts as one since. A second clear right after the first waits a few cycles
   longer for the core's acknowledge to fall.
 * A ``CLIP`` access while ``STATUS`` shows the core in reset ends with
   ``ring_err``. Read ``STATUS`` and try again once the reset has ended.

@@ -292,7 +292,9 @@ The clip flag tells you that the linearizer has clipped since the flag was last
 cleared. A sample is at a rail when it is 8191 or -8192, the two limits of the
 14-bit output. Let ``E`` be a ``clk`` edge that raises ``sample_out_valid``
 with a block in which any of the 16 samples is at a rail. The flag is set at the
-next edge of ``clk`` and stays set until it is cleared or the core is reset.
+second edge of ``clk`` after ``E`` and stays set until it is cleared or the core
+is reset. The first of the two edges registers each sample's compare with the
+rails beside the output registers.
 Note that a result that lands exactly on a rail without saturating sets the flag
 as well, because it can't be told apart at the output. Samples at 8190 or -8191
 never set it, and neither does a bypassed block, which carries a 12-bit sample
@@ -301,6 +303,11 @@ sign-extended to 14 bits.
 The node reads the flag through a two-stage synchronizer. A ``CLIP`` read taken
 at the fifth ``ring_clk`` edge after ``E``, or at any later edge, returns 1
 unless a clear was answered in between. A read taken earlier may return 0 or 1.
+The flag is set 2 ``clk`` cycles (1.8 ns) after ``E``, well inside one 10 ns
+``ring_clk`` cycle, so the first synchronizer stage takes it at the first or
+second ``ring_clk`` edge after ``E``. The third and fourth edges are the second
+stage and the read, and the fifth leaves one edge for a stage that resolves
+late.
 
 A ``CLIP`` write with bit 0 set clears the flag. It is carried to the core as a
 four-phase request, like a table command, and is answered as follows.
@@ -345,8 +352,11 @@ Where requests meet
    * - Sample block and ``CONTROL`` change
      - One switch point in the window stated above.
    * - A clipped block and a clear in the same ``clk`` cycle
-     - The flag stays set. A clipped block in the cycle that ends at the
-       edge at which the core takes the clear is never lost.
+     - Let ``C`` be the edge at which the core takes the clear. A clipped
+       block raised at the second edge before ``C`` sets the flag at ``C``,
+       and the flag stays set. One raised at the edge before ``C`` sets it at
+       the edge after ``C``. Either way the block is never lost, and reads
+       after the answer return 1.
    * - A clear while clipped blocks keep arriving
      - The flag is cleared for at most the cycles up to the next clipped
        block, so reads after the answer can return 1 again.

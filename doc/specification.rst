@@ -243,8 +243,13 @@ Release 1.1 adds a sticky flag that tells the firmware when the linearizer has
 clipped, so that the instrument can mark an overrange sweep. The tiles are
 unchanged, so the flag is formed in the top from the registered ``sample_out``
 words. ``lin_clip`` sits beside the output registers and compares each of the
-16 words with the two rails of the 14-bit output, 8191 and -8192. A valid block
-with any word at a rail sets the flag at the next edge of ``clk``. A result
+16 words with the two rails of the 14-bit output, 8191 and -8192. Each word's
+compare is registered beside that word's output registers, with a copy of
+``sample_out_valid``, and the flag is formed from the 16 registered compares at
+the next edge. The words' registers lie spread over about 316 um, and a flag
+formed from all 16 words in the cycle of the compare missed setup at SS by
+83 ps after routing. A valid block with any word at a rail therefore sets the
+flag at the second edge of ``clk`` after the edge that presents it. A result
 that lands exactly on a rail without saturating sets it too, because the output
 carries no saturation bit. A bypassed block is a 12-bit sample sign-extended to
 14 bits and never reaches a rail.
@@ -252,8 +257,9 @@ carries no saturation bit. A bypassed block is a 12-bit sample sign-extended to
 The ring reads the flag through a two-stage synchronizer and clears it by a
 four-phase request, in the same way as a table access. The core clears the
 flag and raises its acknowledge at the first edge of ``clk`` at which it sees
-the synchronized request, and a clipped block in the cycle before that edge
-keeps the flag set. The register and its timing are given in :doc:`interface`.
+the synchronized request. A clipped block presented two edges before that
+edge keeps the flag set, and one presented at the edge before sets it again
+one edge after the clear. The register and its timing are given in :doc:`interface`.
 
 The flag was added as a functional ECO on the routed top of release 1.0.
 The new cells are placed beside the output registers and the ring node, the

@@ -1,8 +1,8 @@
 diff --git a/model/lin_model.py b/model/lin_model.py
-index bb5e653..44cd64a 100644
+index bb5e653..1306b19 100644
 --- a/model/lin_model.py
 +++ b/model/lin_model.py
-@@ -144,3 +144,28 @@ def make_word(fields):
+@@ -144,3 +144,41 @@ def make_word(fields):
  def split_word(word):
      mask = (1 << SRAM_WIDTH) - 1
      return [(word >> (SRAM_WIDTH * sram)) & mask for sram in range(SRAMS)]
@@ -20,22 +20,35 @@ index bb5e653..44cd64a 100644
 +    return any(value in (RAIL_HIGH, RAIL_LOW) for value in outputs)
 +
 +
-+def clip_flag_next(flag, outputs, valid, clear, reset=False):
-+    """Return the clip flag after one core edge.
++class ClipFlag:
++    """The clip flag and the registered compare ahead of it, one core edge at a time.
 +
-+    outputs is the block on sample_out in the cycle before the edge, valid its
-+    sample_out_valid, and clear is true at the edge at which the core takes a
-+    clear request. A clipped block in that cycle keeps the flag set.
++    At each edge the block on sample_out in the cycle before the edge is
++    compared with the rails and registered with its valid flag, and the flag
++    takes the compare registered at the edge before. A block that is on
++    sample_out in the cycle ending at edge n therefore sets the flag at edge
++    n + 1. clear is true at the edge at which the core takes a clear request,
++    and a compare that reaches the flag at that edge keeps it set.
 +    """
-+    if reset:
-+        return False
-+    clipped = valid and block_clips(outputs)
-+    return clipped or (flag and not clear)
++
++    def __init__(self):
++        self.seen = False
++        self.flag = False
++
++    def edge(self, outputs, valid, clear, reset=False):
++        """Advance one core edge and return the flag after it."""
++        if reset:
++            self.seen = False
++            self.flag = False
++            return self.flag
++        self.flag = self.seen or (self.flag and not clear)
++        self.seen = bool(valid) and block_clips(outputs)
++        return self.flag
 diff --git a/model/test_lin_model.py b/model/test_lin_model.py
-index 17e64e7..06953ba 100644
+index 17e64e7..58e71e9 100644
 --- a/model/test_lin_model.py
 +++ b/model/test_lin_model.py
-@@ -182,6 +182,31 @@ def test_pack():
+@@ -182,6 +182,56 @@ def test_pack():
      assert m.unpack(bus, 14) == values
  
  
@@ -55,13 +68,38 @@ index 17e64e7..06953ba 100644
 +def test_clip_flag_rules():
 +    rail = [8191] + [0] * 15
 +    quiet = [0] * 16
-+    assert m.clip_flag_next(False, rail, True, False)
-+    assert not m.clip_flag_next(False, rail, False, False)
-+    assert m.clip_flag_next(True, quiet, True, False)
-+    assert not m.clip_flag_next(True, quiet, True, True)
-+    assert m.clip_flag_next(True, rail, True, True)
-+    assert m.clip_flag_next(False, rail, True, True)
-+    assert not m.clip_flag_next(True, rail, True, False, reset=True)
++
++    # A clipped block sets the flag one edge after its compare
++    flag = m.ClipFlag()
++    assert not flag.edge(rail, True, False)
++    assert flag.edge(quiet, True, False)
++    assert flag.edge(quiet, True, False)
++
++    # An invalid block never sets it
++    flag = m.ClipFlag()
++    assert not flag.edge(rail, False, False)
++    assert not flag.edge(quiet, True, False)
++
++    # A clear takes the flag down, and a clipped compare at the same edge wins
++    flag = m.ClipFlag()
++    flag.edge(rail, True, False)
++    flag.edge(quiet, True, False)
++    assert not flag.edge(quiet, True, True)
++    flag.edge(rail, True, False)
++    assert flag.edge(quiet, True, True)
++
++    # A block compared at the clear's edge sets the flag again one edge later
++    flag = m.ClipFlag()
++    flag.edge(rail, True, False)
++    flag.edge(quiet, True, False)
++    assert not flag.edge(rail, True, True)
++    assert flag.edge(quiet, True, False)
++
++    # A reset clears the flag and the registered compare
++    flag = m.ClipFlag()
++    flag.edge(rail, True, False)
++    assert not flag.edge(rail, True, False, reset=True)
++    assert not flag.edge(quiet, True, False)
 +
 +
  TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
@@ -69,10 +107,10 @@ index 17e64e7..06953ba 100644
  
 diff --git a/rtl/lin_clip.sv b/rtl/lin_clip.sv
 new file mode 100644
-index 0000000..0e2fba2
+index 0000000..60ef6a3
 --- /dev/null
 +++ b/rtl/lin_clip.sv
-@@ -0,0 +1,60 @@
+@@ -0,0 +1,80 @@
 +// Clip flag
 +
 +module lin_clip
@@ -91,6 +129,8 @@ index 0000000..0e2fba2
 +);
 +
 +  logic [PHASES-1:0] at_rail;
++  logic [PHASES-1:0] at_rail_seen;
++  logic              valid_seen;
 +  logic              clipped;
 +  logic              request_sync;
 +  logic              clear;
@@ -103,7 +143,25 @@ index 0000000..0e2fba2
 +    assign at_rail[p] = word == WORD_MAX || word == WORD_MIN;
 +  end
 +
-+  assign clipped = sample_out_valid && at_rail != '0;
++  // Register each word's compare, and the valid flag, beside the output
++  // registers. The 16 words lie spread over about 316 um, too far to gather
++  // into the flag in the cycle of the compare. The compares are data and take
++  // no reset; the registered valid is reset, and holds the flag off until a
++  // valid block has been seen.
++  always_ff @(posedge clk) begin
++    at_rail_seen <= at_rail;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      valid_seen <= 1'b0;
++    end else begin
++      valid_seen <= sample_out_valid;
++    end
++  end
++
++  // A clipped block reaches the flag one edge after it was compared
++  assign clipped = valid_seen && at_rail_seen != '0;
 +
 +  // Synchronize the clear request
 +  lin_sync u_request_sync (
@@ -123,7 +181,7 @@ index 0000000..0e2fba2
 +    end
 +  end
 +
-+  // Sticky flag, a clipped block wins over a clear in the same cycle
++  // Sticky flag, a clipped block wins over a clear at the same edge
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
 +      clip_flag <= 1'b0;
