@@ -113,7 +113,7 @@
    end
  
    always @(negedge ring_clk) begin
-@@ -775,6 +837,390 @@ module lin_top_tb;
+@@ -775,6 +837,393 @@ module lin_top_tb;
      end
    endtask
  
@@ -168,12 +168,15 @@
 +  endfunction
 +
 +  // Note a clear taken at one ring edge and answered at another
-+  // A block on sample_out in the cycle that ends at or before the take edge is always cleared, because the core sees
-+  // the request only after that edge. A block after the answer edge always counts.
++  // A clipped block reaches the flag at the second clk edge after the edge that raised it. A block that reaches it at
++  // or before the take edge is always cleared, because the core sees the request only after that edge. A block after
++  // the answer edge always counts.
 +  function automatic void note_clear(realtime taken, realtime answered);
++    realtime cleared_until;
 +    clears_answered++;
-+    if (taken - clk_period() + 0.001 > clip_may_after) begin
-+      clip_may_after = taken - clk_period() + 0.001;
++    cleared_until = taken - 2.0 * clk_period() + 0.001;
++    if (cleared_until > clip_may_after) begin
++      clip_may_after = cleared_until;
 +    end
 +    if (answered > clip_must_after) begin
 +      clip_must_after = answered;
@@ -504,7 +507,7 @@
    // Files
  
    task automatic read_table_file();
-@@ -1135,8 +1581,8 @@ module lin_top_tb;
+@@ -1135,8 +1584,8 @@ module lin_top_tb;
      write_register(STATUS, 32'h3, 1'b1);
      write_register(TABLE_RDATA0, 32'h1234_5678, 1'b1);
      write_register(TABLE_RDATA0 + 8'd3, 32'hFFFF_FFFF, 1'b1);
@@ -515,7 +518,7 @@
      read_register(8'h80, 32'h0, 1'b1);
      write_register(8'hFF, 32'h6, 1'b1);
      for (int bit_index = 4; bit_index < 8; bit_index++) begin
-@@ -1495,6 +1941,575 @@ module lin_top_tb;
+@@ -1495,6 +1944,585 @@ module lin_top_tb;
      report_events();
    endtask
  
@@ -658,9 +661,11 @@
 +    report_events();
 +  endtask
 +
-+  // Clear a set flag with a clipped block leaving offset clk edges after the take edge
-+  // The core acts on the request at the third clk edge after the take edge, as for a reset release, so a block that
-+  // leaves at the second edge is on sample_out in the cycle that ends at the clear and must keep the flag set.
++  // Clear the flag with a clipped block leaving offset clk edges after the take edge
++  // The core acts on the request at the third clk edge after the take edge, as for a reset release. A block that
++  // leaves at the first edge has its compare registered at the second and reaches the flag at the clear's own edge,
++  // so it must keep the flag set. One that leaves at the second edge sets it again one edge after the clear, and one
++  // that leaves at the last edge before the take edge is cleared.
 +  task automatic clear_against_block(input int offset, input bit set_before);
 +    realtime taken;
 +    realtime last_clk;
@@ -671,6 +676,7 @@
 +    int cycles_taken;
 +    int seen;
 +    logic [31:0] read_data;
++    logic [31:0] late_data;
 +    logic [31:0] expected;
 +    bit refused;
 +
@@ -708,16 +714,23 @@
 +      fail($sformatf("bench: the clipped block left at %0.3f ns, planned for %0.3f ns", clip_at, planned));
 +    end
 +
-+    // Read well after the answer
-+    repeat (3) @(posedge ring_clk);
-+    expected = offset >= 2 ? 32'h1 : 32'h0;
++    // Read at once after the answer, and again three ring edges later
++    // The read at once can come before the fifth ring edge after a block that leaves at the clear's own edge, so
++    // there it is judged by the read rules alone.
++    expected = offset >= 1 ? 32'h1 : 32'h0;
 +    read_clip(1'b0, read_data, taken);
-+    if (read_data !== expected) begin
-+      fail($sformatf("CLIP after a clear with a clipped block at clk edge %0d after the take edge: 0x%08h, expected 0x%08h",
++    if (offset <= 2 && read_data !== expected) begin
++      fail($sformatf("CLIP read at once after a clear with a clipped block at clk edge %0d: 0x%08h, expected 0x%08h",
 +                     offset, read_data, expected));
 +    end
-+    $display("[%s] clear with a clipped block at clk edge %0d after the take edge, flag %s before: CLIP %0d",
-+             test_name, offset, set_before ? "set" : "clear", read_data);
++    repeat (3) @(posedge ring_clk);
++    read_clip(1'b0, late_data, taken);
++    if (late_data !== expected) begin
++      fail($sformatf("CLIP read late after a clear with a clipped block at clk edge %0d: 0x%08h, expected 0x%08h",
++                     offset, late_data, expected));
++    end
++    $display("[%s] clear with a clipped block at clk edge %0d after the take edge, flag %s before: CLIP %0d, %0d later",
++             test_name, offset, set_before ? "set" : "clear", read_data, late_data);
 +  endtask
 +
 +  // Clears while clipped blocks keep arriving
@@ -831,11 +844,11 @@
 +    $display("[%s] clear answered in %0d cycles, a second one at once in %0d", test_name, cycles_first,
 +             cycles_second);
 +
-+    // Clear and a clipped block in the same core cycle
++    // Clear and a clipped block at the same flag edge, and at the edges around it
 +    for (int offset = 0; offset < 4; offset++) begin
 +      clear_against_block(offset, 1'b1);
 +    end
-+    clear_against_block(2, 1'b0);
++    clear_against_block(1, 1'b0);
 +
 +    // Clears while clipped blocks keep arriving, densely and sparsely
 +    sample_pool = every_sample;
@@ -1091,7 +1104,7 @@
    // Main
  
    initial begin
-@@ -1546,6 +2561,9 @@ module lin_top_tb;
+@@ -1546,6 +2574,9 @@ module lin_top_tb;
        "core_reset": run_core_reset();
        "ring_reset": run_ring_reset();
        "sign_switch": run_sign_switch();
