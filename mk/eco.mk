@@ -70,22 +70,23 @@ eco-netlist: eco-synth top-final
 # New cells beside the output registers and the ring node, every existing cell
 # kept in place, and buffers on new connections over 100 um
 eco-place: eco-netlist
-	$(call top_stage,eco-place,$(TOP_STAMPS)/eco-netlist $(TOP_SCRIPT_DIR)/eco_place.tcl $(TOP_SCRIPT_DIR)/scan_procs.tcl,End,$(ECO_RESULTS)/7_2_place.odb, \
+	$(call top_stage,eco-place,$(TOP_STAMPS)/eco-netlist $(TOP_SCRIPT_DIR)/eco_place.tcl $(TOP_SCRIPT_DIR)/eco_procs.tcl $(TOP_SCRIPT_DIR)/scan_procs.tcl,End,$(ECO_RESULTS)/7_2_place.odb, \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_place.tcl RUN_LOG_NAME_STEM=7_2_place)
 
 # New flops on existing clock leaves and in existing scan chains
 eco-clock-scan: eco-place
-	$(call top_stage,eco-clock-scan,$(TOP_STAMPS)/eco-place $(TOP_SCRIPT_DIR)/eco_clock_scan.tcl,End,$(ECO_RESULTS)/7_3_clock_scan.odb, \
+	$(call top_stage,eco-clock-scan,$(TOP_STAMPS)/eco-place $(TOP_SCRIPT_DIR)/eco_clock_scan.tcl $(TOP_SCRIPT_DIR)/eco_procs.tcl,End,$(ECO_RESULTS)/7_3_clock_scan.odb, \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_clock_scan.tcl RUN_LOG_NAME_STEM=7_3_clock_scan)
 
 # The changed nets routed with every other wire held, into the eco variant's
 # 5_2_route, which the release's swap and finishing stages then read. A new
-# route can't always reach a pin beside a held via or patch. The router then
-# names the held nets in its last violations, and the next round routes them
-# again too.
+# route can't always reach a pin beside a held via or patch, and the scratch
+# router misses some spacing rules against held wires, which a check of the
+# spliced wires then finds. Either names the held nets in its violations, and
+# the next round routes them again too.
 ECO_ROUTE_THREADS ?= 8
 ECO_ROUTE_ITERATIONS ?= 30
-ECO_ROUTE_ROUNDS ?= 3
+ECO_ROUTE_ROUNDS ?= 5
 
 eco-route: eco-clock-scan
 	$(call top_stage,eco-route,$(TOP_STAMPS)/eco-clock-scan $(TOP_ROOT)/scripts/eco_route_prep.py $(wildcard $(TOP_SCRIPT_DIR)/eco_route_*.tcl),End,$(ECO_RESULTS)/5_2_route.odb, \

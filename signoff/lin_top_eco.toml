@@ -178,6 +178,15 @@ except = [
   "u_ring._4237_", "u_ring._4239_", "u_ring._4240_", "u_ring._4241_", "u_ring._4242_",
   "u_ring._4243_", "u_ring._4244_", "u_ring._4246_", "u_ring._4247_", "u_ring._4249_",
   "u_ring._4250_", "u_ring._4251_", "wire19008", "wire19015",
+  "u_clip.at_rail_seen[0]$_DFF_P_", "u_clip.at_rail_seen[1]$_DFF_P_",
+  "u_clip.at_rail_seen[2]$_DFF_P_", "u_clip.at_rail_seen[3]$_DFF_P_",
+  "u_clip.at_rail_seen[4]$_DFF_P_", "u_clip.at_rail_seen[5]$_DFF_P_",
+  "u_clip.at_rail_seen[6]$_DFF_P_", "u_clip.at_rail_seen[7]$_DFF_P_",
+  "u_clip.at_rail_seen[8]$_DFF_P_", "u_clip.at_rail_seen[9]$_DFF_P_",
+  "u_clip.at_rail_seen[10]$_DFF_P_", "u_clip.at_rail_seen[11]$_DFF_P_",
+  "u_clip.at_rail_seen[12]$_DFF_P_", "u_clip.at_rail_seen[13]$_DFF_P_",
+  "u_clip.at_rail_seen[14]$_DFF_P_", "u_clip.at_rail_seen[15]$_DFF_P_",
+  "u_clip.valid_seen$_SDFF_PN0_",
   "u_clip.clear_acknowledge$_SDFF_PN0_", "u_clip.clip_flag$_SDFF_PN0_",
   "u_clip.u_request_sync.data_out$_DFF_P_",
   "u_clip.u_request_sync.first_stage$_DFF_P_", "u_ring.clear_request$_SDFFE_PN0P_",
@@ -185,4 +194,4 @@ except = [
   "u_ring.u_clear_acknowledge_sync.first_stage$_DFF_P_",
   "u_ring.u_clip_sync.data_out$_DFF_P_", "u_ring.u_clip_sync.first_stage$_DFF_P_"
 ]
-reason = "the changed cones of ring_ack, ring_err and ring_rdata[0] replace 34 cells of the release, and the clip flag's 9 new flops are joined to existing clock leaves, which adds them to the clock tree's sinks"
+reason = "the changed cones of ring_ack, ring_err and ring_rdata[0] replace 34 cells of the release, and the clip flag's 26 new flops are joined to existing clock leaves, which adds them to the clock tree's sinks"

@@ -3,15 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 7_2_place.odb 7_0_base.sdc
 source $::env(SCAN_PROCS_TCL)
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 set block [ord::get_db_block]
 
-proc read_names {path} {
-  set file [open $path]
-  set names [lmap line [split [string trim [read $file]] "\n"] {lindex $line 0}]
-  close $file
-  return $names
-}
 set added [read_names $::env(RESULTS_DIR)/7_1_netlist_added.txt]
 
 # Sort the new flops by domain
@@ -24,68 +19,27 @@ foreach name $added {
 }
 set roots [dict create core [[$block findBTerm clk] getNet] ring [[$block findBTerm ring_clk] getNet]]
 
-# Trace a clock net up through buffers and inverters to its root. A net
-# behind a clock gate has no root, since the new flops run on the free clock.
-proc clock_root {net} {
-  global clock_roots
-  if {[info exists clock_roots($net)]} {
-    return $clock_roots($net)
-  }
-  set root ""
-  if {[$net getBTermCount]} {
-    set root $net
-  } else {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(BUFx|CKINVDCx|INVx|HB)} $master]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            set root [clock_root [$input getNet]]
-          }
-        }
-      }
-    }
-  }
-  set clock_roots($net) $root
-  return $root
-}
-
-# Join each new flop to the leaf net of the nearest free-running register of
-# its domain, so that the tree gets no new branch
+# Join each new flop to the leaf of the nearest free-running scan flop or
+# clock gate of its domain, beside which the placement stage put it, so that
+# the tree gets no new branch
 set record [open $::env(RESULTS_DIR)/7_3_clock_scan.txt w]
+set joined [dict create]
 dict for {domain flops} $new_flops {
-  set root [dict get $roots $domain]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $flops $inst] >= 0} continue
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [clock_root $clock] ne $root} continue
-    lappend leaves [list $inst {*}[centre $inst]]
-  }
-  if {![llength $leaves]} {
-    utl::error FLW 1001 "ECO: no free-running register on the $domain clock"
+  set sinks [clock_sinks $block [dict get $roots $domain] $flops]
+  if {![llength $sinks]} {
+    utl::error FLW 1001 "ECO: no free-running register or clock gate on the $domain clock"
   }
   foreach flop $flops {
-    lassign [centre $flop] x y
-    set best ""
-    foreach leaf $leaves {
-      lassign $leaf inst lx ly
-      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $inst $distance]
-      }
-    }
-    set neighbour [lindex $best 0]
-    set clock [[$neighbour findITerm CLK] getNet]
+    lassign [nearest_sink $sinks {*}[centre $flop] $joined] neighbour clock
+    dict incr joined [$clock getName]
     [$flop findITerm CLK] connect $clock
     [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
-    set sinks 0
+    set count 0
     foreach iterm [$clock getITerms] {
-      incr sinks [$iterm isInputSignal]
+      incr count [$iterm isInputSignal]
     }
-    puts $record "clock [$flop getName] [$clock getName] sinks $sinks beside [$neighbour getName]"
-    utl::info FLW 1002 "ECO: [$flop getName] joins clock leaf [$clock getName] ($sinks sinks) and the scan enable of [$neighbour getName]"
+    puts $record "clock [$flop getName] [$clock getName] sinks $count beside [$neighbour getName]"
+    utl::info FLW 1002 "ECO: [$flop getName] joins clock leaf [$clock getName] ($count sinks) and the scan enable of [$neighbour getName]"
   }
 }
 
@@ -128,14 +82,14 @@ proc order_units {flops x y} {
   return $ordered
 }
 
-# Splice the new flops of each domain into the existing chain link nearest to
-# them, between two scan flops of that domain and never inside a synchronizer
-dict for {domain flops} $new_flops {
-  set root [dict get $roots $domain]
-  lassign [centre [lindex $flops 0]] fx fy
-  set best ""
+# Splice each new flop, or each synchronizer's pair, into the unused chain
+# link nearest to it, between two scan flops of its domain and never inside a
+# synchronizer. The new flops lie up to 370 um apart, and one chain through
+# all of them left links of over 100 um on the flops' functional outputs.
+proc chain_links {block new_cells ring} {
+  set links {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $flops $inst] >= 0} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_cells $inst] >= 0} continue
     if {[regexp {_sync/data_out} [$inst getName]]} continue
     set net [[$inst findITerm SI] getNet]
     if {$net eq "NULL"} continue
@@ -145,88 +99,179 @@ dict for {domain flops} $new_flops {
         set from [$iterm getInst]
       }
     }
-    if {$from eq ""} continue
-    set ring [expr {$domain eq "ring"}]
+    if {$from eq "" || [lsearch -exact $new_cells $from] >= 0} continue
     if {[string match u_ring/* [$inst getName]] != $ring || [string match u_ring/* [$from getName]] != $ring} continue
-    lassign [centre $from] ax ay
-    lassign [centre $inst] bx by
-    set distance [expr {abs($ax - $fx) + abs($ay - $fy) + abs($bx - $fx) + abs($by - $fy)}]
-    if {$best eq "" || $distance < [lindex $best 2]} {
-      set best [list $from $inst $distance]
-    }
+    lappend links [list $from $inst {*}[centre $from] {*}[centre $inst]]
   }
-  if {$best eq ""} {
+  return $links
+}
+set all_new_flops [concat {*}[dict values $new_flops]]
+set scan_links [dict create]
+dict for {domain flops} $new_flops {
+  set links [chain_links $block $all_new_flops [expr {$domain eq "ring"}]]
+  if {![llength $links]} {
     utl::error FLW 1004 "ECO: no chain link on the $domain clock"
   }
-  lassign $best from to
-  lassign [centre $from] ax ay
-  set ordered [order_units $flops $ax $ay]
-  set net [[$to findITerm SI] getNet]
-  [$to findITerm SI] disconnect
-  foreach flop $ordered {
-    [$flop findITerm SI] connect $net
-    set net [[$flop findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$flop getName]_scan_out"]
-      [$flop findITerm QN] connect $net
+  set ordered [order_units $flops 0 0]
+  set used [dict create]
+  set index 0
+  while {$index < [llength $ordered]} {
+    set unit [list [lindex $ordered $index]]
+    if {[regexp {^(.*_sync)/first_stage} [[lindex $unit 0] getName]]} {
+      lappend unit [lindex $ordered [expr {$index + 1}]]
     }
+    incr index [llength $unit]
+    lassign [centre [lindex $unit 0]] fx fy
+    set best ""
+    foreach link $links {
+      lassign $link from to ax ay bx by
+      if {[dict exists $used [$to getName]]} continue
+      set distance [expr {abs($ax - $fx) + abs($ay - $fy) + abs($bx - $fx) + abs($by - $fy)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $from $to $distance]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 1011 "ECO: no unused chain link for [[lindex $unit 0] getName]"
+    }
+    lassign $best from to
+    dict set used [$to getName] 1
+    set net [[$to findITerm SI] getNet]
+    [$to findITerm SI] disconnect
+    foreach flop $unit {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$flop getName]_scan_out"]
+        [$flop findITerm QN] connect $net
+      }
+    }
+    [$to findITerm SI] connect $net
+    dict lappend scan_links $domain {*}[lmap flop [concat $unit [list $to]] {$flop getName}]
+    set names [lmap flop $unit {$flop getName}]
+    puts $record "chain $domain [$from getName] -> [join $names { -> }] -> [$to getName]"
+    utl::info FLW 1005 "ECO: spliced [join $names { and }] between [$from getName] and [$to getName]"
   }
-  [$to findITerm SI] connect $net
-  dict lappend scan_links $domain {*}[lmap flop [concat $ordered [list $to]] {$flop getName}]
-  set names [lmap flop $ordered {$flop getName}]
-  puts $record "chain $domain [$from getName] -> [join $names { -> }] -> [$to getName]"
-  utl::info FLW 1005 "ECO: spliced [llength $ordered] flops between [$from getName] and [$to getName]"
 }
 
-# Delay each new scan link until its hold slack is above the margin. The new
-# flops hang on other leaves than their chain neighbours, and a QN to SI link
-# has no logic to cover the skew between them. Placement estimates of the
-# clock read these links 10 to 25 ps away from the routed result, hence the
-# margin.
+# Buffer each new scan link longer than 60 um, with the first buffer beside the
+# driving QN, which also drives functional logic, and the others at most 90 um
+# apart along the path that runs first across and then up or down
+set micron [$block getDbUnitsPerMicron]
+set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set scan_buffers {}
+dict for {domain names} $scan_links {
+  foreach name [lsort -unique $names] {
+    set scan_in [[$block findInst $name] findITerm SI]
+    set link [$scan_in getNet]
+    set driver ""
+    foreach iterm [$link getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [centre $driver] x0 y0
+    lassign [centre [$scan_in getInst]] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length <= 60 * $micron} continue
+    set count [expr {int(ceil(double($length) / (90 * $micron)))}]
+    set across [expr {abs($x1 - $x0)}]
+    $scan_in disconnect
+    set input $link
+    for {set index 0} {$index < $count} {incr index} {
+      set distance [expr {$index * $length / $count}]
+      if {$distance <= $across} {
+        set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
+      }
+      set buffer [odb::dbInst_create $block $scan_buffer eco_scan_buffer_[llength $scan_buffers]]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $input
+      set input [odb::dbNet_create $block eco_scan_net_[llength $scan_buffers]]
+      [$buffer findITerm Y] connect $input
+      lappend scan_buffers $buffer
+    }
+    $scan_in connect $input
+    puts $record [format "scan buffers %d on the link to %s/SI, %.0f um" $count $name [expr {double($length) / $micron}]]
+    utl::info FLW 1012 [format "ECO: %d buffers on the %.0f um scan link to %s/SI" $count [expr {double($length) / $micron}] $name]
+  }
+}
+
+# Delay each new flop's data and scan inputs until hold slack is above the
+# margin. The new flops hang on other leaves than the registers that feed
+# them, up to 120 ps later at FF, and a compare beside its output register or
+# a QN to SI link has too little logic to cover that. Placement estimates read
+# such paths 10 to 25 ps away from the routed result, hence the margin. A
+# buffer is added only while the pin keeps 60 ps of setup slack, and never
+# between the two stages of a synchronizer.
 set hold_margin 30.0
+set setup_floor 60.0
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set hold_limit 12
 set hold_count 0
 set hold_cells {}
 estimate_parasitics -placement
-dict for {domain flops} $scan_links {
-  foreach name $flops {
-    set pin [get_pins "$name/SI"]
-    set before [get_property $pin slack_min]
-    set added 0
-    while {[get_property $pin slack_min] < $hold_margin} {
-      if {$added == $hold_limit} {
-        utl::error FLW 1006 "ECO: $name/SI holds [get_property $pin slack_min] ps after $added buffers"
-      }
-      # Put a buffer between the link's net and the SI pin, on the flop
-      set flop [$block findInst $name]
-      set scan_in [$flop findITerm SI]
-      set link [$scan_in getNet]
-      set buffer [odb::dbInst_create $block $hold_buffer eco_scan_hold_$hold_count]
-      set delayed [odb::dbNet_create $block eco_scan_hold_net_$hold_count]
-      $scan_in disconnect
-      [$buffer findITerm A] connect $link
-      [$buffer findITerm Y] connect $delayed
-      $scan_in connect $delayed
-      $buffer setLocation {*}[$flop getLocation]
-      $buffer setPlacementStatus PLACED
-      lappend hold_cells $buffer
-      incr hold_count
-      incr added
-      estimate_parasitics -placement
+set hold_pins {}
+dict for {domain flops} $new_flops {
+  foreach flop $flops {
+    if {![regexp {_sync/data_out} [$flop getName]]} {
+      lappend hold_pins "[$flop getName]/D"
     }
-    set after [get_property $pin slack_min]
-    puts $record "hold $domain $name/SI buffers $added slack [format %.1f $before] to [format %.1f $after] ps"
-    utl::info FLW 1007 "ECO: $name/SI hold slack [format %.1f $before] ps, $added buffers, [format %.1f $after] ps"
   }
+}
+dict for {domain names} $scan_links {
+  foreach name $names {
+    lappend hold_pins "$name/SI"
+  }
+}
+foreach pin_name [lsort -unique $hold_pins] {
+  set pin [get_pins $pin_name]
+  set before_slack [get_property $pin slack_min]
+  set added_here 0
+  while {[get_property $pin slack_min] < $hold_margin} {
+    if {$added_here == $hold_limit} {
+      utl::error FLW 1006 "ECO: $pin_name holds [get_property $pin slack_min] ps after $added_here buffers"
+    }
+    if {[get_property $pin slack_max] < $setup_floor} {
+      utl::warn FLW 1010 "ECO: $pin_name keeps hold slack [get_property $pin slack_min] ps, since its setup slack is [get_property $pin slack_max] ps"
+      break
+    }
+
+    # Put a buffer between the pin's net and the pin, on the flop
+    regexp {^(.*)/([^/]+)$} $pin_name -> name terminal
+    set flop [$block findInst $name]
+    set input [$flop findITerm $terminal]
+    set link [$input getNet]
+    set buffer [odb::dbInst_create $block $hold_buffer eco_hold_$hold_count]
+    set delayed [odb::dbNet_create $block eco_hold_net_$hold_count]
+    $input disconnect
+    [$buffer findITerm A] connect $link
+    [$buffer findITerm Y] connect $delayed
+    $input connect $delayed
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend hold_cells $buffer
+    incr hold_count
+    incr added_here
+    estimate_parasitics -placement
+  }
+  set after_slack [get_property $pin slack_min]
+  puts $record "hold $pin_name buffers $added_here slack [format %.1f $before_slack] to [format %.1f $after_slack] ps"
+  utl::info FLW 1007 "ECO: $pin_name hold slack [format %.1f $before_slack] ps, $added_here buffers, [format %.1f $after_slack] ps"
 }
 close $record
 
-# Legalize the hold buffers with every other cell locked
-if {[llength $hold_cells]} {
+# Legalize the scan and hold buffers with every other cell locked
+set placed_cells [concat $scan_buffers $hold_cells]
+if {[llength $placed_cells]} {
   set statuses {}
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $hold_cells $inst] < 0} {
+    if {[lsearch -exact $placed_cells $inst] < 0} {
       dict set statuses [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
@@ -239,6 +284,7 @@ if {[llength $hold_cells]} {
     }
   }
 }
-utl::info FLW 1008 "ECO: $hold_count hold buffers on the new scan links"
+utl::info FLW 1008 "ECO: $hold_count hold buffers on the new data and scan inputs"
+check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/7_3_clock_scan.odb

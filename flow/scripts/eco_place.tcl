@@ -3,18 +3,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 7_1_netlist.odb 7_0_base.sdc
 source $::env(SCAN_PROCS_TCL)
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
 # Read the cells that the netlist stage added
-proc read_names {path} {
-  set file [open $path]
-  set names [lmap line [split [string trim [read $file]] "\n"] {lindex $line 0}]
-  close $file
-  return $names
-}
 set added [read_names $::env(RESULTS_DIR)/7_1_netlist_added.txt]
 
 # Swap the new flops for their scan twins before placement, since the scan
@@ -99,6 +94,64 @@ foreach inst $all_new {
 }
 utl::info FLW 997 "ECO: moved $chain_inputs new inputs to the first buffered net of their chain"
 
+# Put a small buffer beside the driver of each release net that runs to an
+# output port through buffers and inverters alone, and move the net's new
+# loads behind it. Hung on the port's path, the compares took 40 to 48 ps from
+# three sample_out ports in placement estimates.
+proc reaches_port {net depth} {
+  if {[$net getBTermCount]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUFx|INVx|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set port_taps [dict create]
+foreach inst $all_new {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $all_new $driver] >= 0 || ![reaches_port $net 6]} continue
+    dict lappend port_taps [$net getName] $iterm
+  }
+}
+set tap_master [$db findMaster BUFx2_ASAP7_75t_R]
+set tap_buffers {}
+dict for {name iterms} $port_taps {
+  set net [$block findNet $name]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  set index [llength $tap_buffers]
+  set buffer [odb::dbInst_create $block $tap_master eco_tap_buffer_$index]
+  set tapped [odb::dbNet_create $block eco_tap_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tapped
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tapped
+  }
+  lappend tap_buffers [list $buffer [centre $driver]]
+}
+utl::info FLW 987 "ECO: [llength $tap_buffers] buffers keep the new loads off the paths to output ports"
+
 # Start every new cell at its domain's anchor
 set new_cells {}
 foreach name $added {
@@ -109,6 +162,62 @@ foreach name $added {
   lappend new_cells $inst
 }
 
+# Start each port tap buffer beside its driver, and keep it there
+foreach entry $tap_buffers {
+  lassign $entry buffer point
+  dict set position [$buffer getName] $point
+  dict set fixed [$buffer getName] 1
+  lappend new_cells $buffer
+}
+
+# Fix each new flop that samples release logic beside the drivers of the
+# release nets in its input cone, so that the compare ahead of it stays short
+# and the long wire falls in the next cycle. Nets of more than 40 pins, such
+# as resets, are left out.
+proc release_drivers {flop new_cells} {
+  set points {}
+  set queue [list $flop]
+  set visited [list $flop]
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ($inst eq $flop && [[$iterm getMTerm] getName] ne "D")} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] > 40} continue
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set driver [$other getInst]
+        if {[lsearch -exact $new_cells $driver] < 0} {
+          lappend points [centre $driver]
+        } elseif {![string match DFF* [[$driver getMaster] getName]] && ![string match SDF* [[$driver getMaster] getName]] \
+          && [lsearch -exact $visited $driver] < 0} {
+          lappend visited $driver
+          lappend queue $driver
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend points [centre $bterm]
+      }
+    }
+  }
+  return $points
+}
+set sampling 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {[dict get $fixed $name] || ![string match SDF* [[$inst getMaster] getName]]} continue
+  set points [release_drivers $inst $new_cells]
+  if {![llength $points]} continue
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  dict set position $name [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+  dict set fixed $name 1
+  incr sampling
+  utl::info FLW 989 "ECO: $name fixed beside [llength $points] release drivers"
+}
+utl::info FLW 988 "ECO: fixed $sampling new flops beside the release logic that they sample"
+
 # Pull the other cells to the centre of the pins that they connect to,
 # leaving out clock, scan enable and nets of more than 40 pins
 proc pin_position {iterm position} {
@@ -118,32 +227,65 @@ proc pin_position {iterm position} {
   }
   return [centre [$iterm getInst]]
 }
-for {set pass 0} {$pass < 30} {incr pass} {
-  foreach inst $new_cells {
-    set name [$inst getName]
-    if {[dict get $fixed $name]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] > 40} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
-        lassign [pin_position $other $position] x y
-        lappend xs $x
-        lappend ys $y
+proc pull {new_cells position_name fixed} {
+  upvar $position_name position
+  for {set pass 0} {$pass < 30} {incr pass} {
+    foreach inst $new_cells {
+      set name [$inst getName]
+      if {[dict get $fixed $name]} continue
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] > 40} continue
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} continue
+          lassign [pin_position $other $position] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+          lassign [centre $bterm] x y
+          lappend xs $x
+          lappend ys $y
+        }
       }
-      foreach bterm [$net getBTerms] {
-        lassign [centre $bterm] x y
-        lappend xs $x
-        lappend ys $y
+      if {[llength $xs]} {
+        dict set position $name [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
       }
-    }
-    if {[llength $xs]} {
-      dict set position $name [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
     }
   }
 }
+pull $new_cells position $fixed
+
+# Move each new flop beside the nearest free-running scan flop or clock gate
+# of its domain, whose leaf will clock it. A flop far from its leaf lengthens
+# the leaf's wire, which made the leaf's registers up to 48 ps later in
+# placement estimates. Its data connections are buffered below where long.
+set roots [dict create core [[$block findBTerm clk] getNet] ring [[$block findBTerm ring_clk] getNet]]
+set joined [dict create]
+set snapped 0
+foreach domain {core ring} {
+  set sinks [clock_sinks $block [dict get $roots $domain] $new_cells]
+  foreach inst $new_cells {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match u_ring/* [$inst getName]] != ($domain eq "ring")} continue
+    set best [nearest_sink $sinks {*}[dict get $position [$inst getName]] $joined]
+    if {$best eq ""} continue
+    lassign $best sink clock distance
+    dict incr joined [$clock getName]
+    dict set position [$inst getName] [centre $sink]
+    incr snapped
+  }
+}
+utl::info FLW 986 "ECO: moved $snapped new flops beside a clock sink of their domain"
+
+# Pull the other cells again, between the flops where they now stand
+foreach inst $new_cells {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set fixed [$inst getName] 1
+  }
+}
+pull $new_cells position $fixed
 
 # Lock every existing cell, then legalize the new ones around them
 proc legalize {block new_cells} {
@@ -199,6 +341,7 @@ proc nearest_pin_distance {net x y skip} {
 }
 set moved_inputs 0
 foreach inst $new_cells {
+  if {[string match eco_tap_buffer_* [$inst getName]]} continue
   lassign [centre $inst] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -229,55 +372,83 @@ foreach inst $new_cells {
 }
 utl::info FLW 996 "ECO: joined $moved_inputs new inputs to nearer copies of their nets"
 
-# Buffer each new connection longer than 100 um. The first buffer stands
-# beside the driver, since most new gates are of the smallest size, and the
+# Buffer each new connection longer than 100 um, and each new cell on a
+# release net that lies over 60 um from the net's other pins, since many
+# release drivers are of the smallest size. The first buffer stands beside the driver, and the
 # others split the rest into equal runs of at most 90 um. The buffers go along
 # the path that runs first across and then up or down, which keeps the flag's
 # crossings inside the die below the notch, and the legalizer puts them in
 # the free rows of the channels.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set limit [expr {100 * $micron}]
+set release_limit [expr {60 * $micron}]
 set step [expr {90 * $micron}]
-set buffer_count 0
-set buffered_nets {}
+set connections {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lassign [centre $inst] x0 y0
-    foreach sink [$net getITerms] {
-      if {$sink eq $iterm} continue
-      lassign [centre [$sink getInst]] x1 y1
-      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      if {$length <= $limit} continue
-      set count [expr {int(ceil(double($length) / $step))}]
-      set input $net
-      $sink disconnect
-      for {set index 0} {$index < $count} {incr index} {
-        set distance [expr {$index * $length / $count}]
-        set across [expr {abs($x1 - $x0)}]
-        if {$distance <= $across} {
-          set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
-          set y $y0
-        } else {
-          set x $x1
-          set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {$sink ne $iterm && [$sink isInputSignal]} {
+          lappend connections [list $iterm $sink $limit]
         }
-        incr buffer_count
-        set buffer [odb::dbInst_create $block $buffer_master "eco_crossing_buffer_$buffer_count"]
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $input
-        set input [odb::dbNet_create $block "eco_crossing_net_$buffer_count"]
-        [$buffer findITerm Y] connect $input
-        lappend new_cells $buffer
       }
-      $sink connect $input
-      lappend buffered_nets [format "%s to %s: %.0f um, %d buffers" [$net getName] \
-        [[$sink getInst] getName]/[[$sink getMTerm] getName] [expr {double($length) / $micron}] $count]
+    } elseif {[$iterm isInputSignal]} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [lsearch -exact $new_cells [$driver getInst]] < 0} {
+          lappend connections [list $driver $iterm $release_limit]
+        }
+      }
     }
   }
+}
+set buffer_count 0
+set buffered_nets {}
+foreach connection $connections {
+  lassign $connection driver sink connection_limit
+  set net [$driver getNet]
+  lassign [centre [$driver getInst]] x0 y0
+  lassign [centre [$sink getInst]] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set reach $length
+  if {$connection_limit == $release_limit} {
+    set reach ""
+    foreach other [$net getITerms] {
+      if {[lsearch -exact $new_cells [$other getInst]] >= 0} continue
+      lassign [centre [$other getInst]] px py
+      set distance [expr {abs($px - $x1) + abs($py - $y1)}]
+      if {$reach eq "" || $distance < $reach} {
+        set reach $distance
+      }
+    }
+  }
+  if {$reach <= $connection_limit} continue
+  set count [expr {int(ceil(double($length) / $step))}]
+  set input $net
+  $sink disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set distance [expr {$index * $length / $count}]
+    set across [expr {abs($x1 - $x0)}]
+    if {$distance <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
+    }
+    incr buffer_count
+    set buffer [odb::dbInst_create $block $buffer_master "eco_crossing_buffer_$buffer_count"]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block "eco_crossing_net_$buffer_count"]
+    [$buffer findITerm Y] connect $input
+    lappend new_cells $buffer
+  }
+  $sink connect $input
+  lappend buffered_nets [format "%s to %s: %.0f um, %d buffers" [$net getName] \
+    [[$sink getInst] getName]/[[$sink getMTerm] getName] [expr {double($length) / $micron}] $count]
 }
 foreach line $buffered_nets {
   utl::info FLW 993 "ECO: buffered $line"
@@ -286,8 +457,9 @@ if {$buffer_count} {
   legalize $block $new_cells
 }
 
-# Size the new gates for their wires. Synthesis mapped the cones with the
-# smallest cells, and after placement many of them drive 50 um or more.
+# Size the new gates and flops for their wires. Synthesis mapped the cones
+# with the smallest cells, and after placement many of them drive 50 um or
+# more.
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -304,7 +476,7 @@ proc net_span {net} {
 set resized 0
 foreach inst $new_cells {
   set master [[$inst getMaster] getName]
-  if {![regexp {^([A-Z0-9]+)x(\d+)_ASAP7_75t_([RL])$} $master -> function strength flavour] || [string match SDF* $function]} continue
+  if {![regexp {^([A-Z0-9]+)x(\d+)_ASAP7_75t_([RL])$} $master -> function strength flavour]} continue
   set output ""
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -314,6 +486,9 @@ foreach inst $new_cells {
   if {$output eq ""} continue
   set span [expr {double([net_span $output]) / $micron}]
   set wanted [expr {$span > 60 ? 4 : ($span > 25 ? 2 : $strength)}]
+  if {[string match SDF* $function]} {
+    set wanted [expr {min($wanted, 2)}]
+  }
   for {set size $wanted} {$size > $strength} {incr size -1} {
     set bigger [$db findMaster ${function}x${size}_ASAP7_75t_$flavour]
     if {$bigger ne "NULL"} {

@@ -171,6 +171,70 @@ if {[llength $unrouted] > 0} {
 }
 puts "eco_route: copied the wires of $routable nets"
 
+# Check the spliced wires with every net regular. The scratch router holds the
+# other nets as special wires and applies fewer spacing rules against them,
+# such as corner spacing on M2 and M3. A held net that meets a changed net in
+# a violation is routed again in the next round. Violations of one net alone
+# are left out, because the release's own wires give such markers here too.
+set xmin 1e12
+set ymin 1e12
+set xmax -1e12
+set ymax -1e12
+foreach name $names {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set xmin [expr {min($xmin, [$box xMin])}]
+    set ymin [expr {min($ymin, [$box yMin])}]
+    set xmax [expr {max($xmax, [$box xMax])}]
+    set ymax [expr {max($ymax, [$box yMax])}]
+  }
+}
+set check_report $work_dir/eco_route_check.rpt
+set check_start [clock seconds]
+drt::check_drc -box [list $xmin $ymin $xmax $ymax] -output_file $check_report -marker_name eco_route
+set channel [open $check_report]
+set report [read $channel]
+close $channel
+set changed_names [dict create]
+foreach name $names {
+  dict set changed_names $name 1
+}
+set supply_names [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    dict set supply_names [$net getName] 1
+  }
+}
+set blocking [dict create]
+set against 0
+set pieces [regexp -all -inline {violation type: [^\n]*\n\s*srcs:[^\n]*} $report]
+foreach piece $pieces {
+  set sources [lmap {match name} [regexp -all -inline {net:(\S+)} $piece] {set name}]
+  if {[llength [lsort -unique $sources]] < 2} continue
+  set touches_changed 0
+  foreach name $sources {
+    if {[dict exists $changed_names $name]} {
+      set touches_changed 1
+    }
+  }
+  if {!$touches_changed} continue
+  incr against
+  foreach name $sources {
+    if {![dict exists $changed_names $name] && ![dict exists $supply_names $name]} {
+      dict set blocking $name 1
+    }
+  }
+}
+puts "eco_route: check of the spliced wires in [expr {[clock seconds] - $check_start}] s, [llength $pieces] markers, $against between a changed net and another"
+if {$against > 0} {
+  if {[dict size $blocking] == 0} {
+    error "eco_route: $against violations between changed nets alone, see $check_report"
+  }
+  puts "eco_route: held nets in the violations: [join [dict keys $blocking] { }]"
+  puts "eco_route: see $check_report"
+  exit 1
+}
+
 # Write the result under a scratch name until the comparison passes
 set result $work_dir/eco_route_result.odb
 write_db $result

@@ -1,0 +1,77 @@
+# ECO helper procedures
+
+# Read the first word of each line, keeping the backslashes of bus names
+proc read_names {path} {
+  set file [open $path]
+  set names [lmap line [split [string trim [read $file]] "\n"] {lindex [split $line " "] 0}]
+  close $file
+  return $names
+}
+
+# Trace a clock net up through buffers and inverters to its root. A net
+# behind a clock gate has no root, since the new flops run on the free clock.
+proc clock_root {net} {
+  global clock_roots
+  if {[info exists clock_roots($net)]} {
+    return $clock_roots($net)
+  }
+  set root ""
+  if {[$net getBTermCount]} {
+    set root $net
+  } else {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUFx|CKINVDCx|INVx|HB)} $master]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set root [clock_root [$input getNet]]
+          }
+        }
+      }
+    }
+  }
+  set clock_roots($net) $root
+  return $root
+}
+
+# List the scan flops and clock gates on the free-running clock of a root,
+# each with its leaf net, centre and the number of new flops that its leaf
+# may take: one for every four sinks, from one up to three. Leaves driven by
+# a cell weaker than x4, such as the small buffers that balance the gated
+# branches, are left out, because a new flop on one of them delayed a whole
+# gated branch by over 30 ps in placement estimates.
+proc clock_sinks {block root skip} {
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] || [lsearch -exact $skip $inst] >= 0} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [clock_root $clock] ne $root} continue
+    set count 0
+    set strength 0
+    foreach iterm [$clock getITerms] {
+      incr count [$iterm isInputSignal]
+      if {[$iterm isOutputSignal]} {
+        regexp {x(\d+)} [[[$iterm getInst] getMaster] getName] -> strength
+      }
+    }
+    if {$strength < 4} continue
+    lappend sinks [list $inst $clock {*}[centre $inst] [expr {max(1, min(3, $count / 4))}]]
+  }
+  return $sinks
+}
+
+# Find the sink nearest to a point whose leaf can take another new flop, as
+# {inst net distance}
+proc nearest_sink {sinks x y joined} {
+  set best ""
+  foreach sink $sinks {
+    lassign $sink inst net sx sy limit
+    if {[dict exists $joined [$net getName]] && [dict get $joined [$net getName]] >= $limit} continue
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 2]} {
+      set best [list $inst $net $distance]
+    }
+  }
+  return $best
+}
