@@ -191,10 +191,13 @@ on the first form of the change.
        89.5 ps once the compares read the words beside their registers and
        the new gates were sized.
      - serious
-     - Open. Register each group's rail compare beside its output registers
-       and form the flag from the group bits a cycle later, which the
-       specification and interface must then state.
-     - flat timing in ``make eco-checks``, sign-off ``slack``
+     - Each word's rail compare and a copy of ``sample_out_valid`` are
+       registered beside the word's output registers, and the flag is formed
+       from the 16 registered compares at the next edge. The flag is set at
+       the second ``clk`` edge after the block, as the specification and the
+       interface state.
+     - ``clip`` and ``clip_clear`` runs, flat timing in ``make eco-checks``,
+       sign-off ``slack``
    * - E7
      - The held-net route checks the new wires against the held ones, but no
        step checks the held wires against the new cells. Flops of the kit
@@ -203,9 +206,8 @@ on the first form of the change.
        found 8 shorts on the third try, such as ``coef[135]`` to
        ``coef[137]`` through ``u_clip/clip_flag``.
      - serious
-     - Open. Route again, with the changed nets, every held net whose M1, V1
-       or M2 shapes cross a new cell, or keep the new cells off the sites
-       under such shapes.
+     - Every held net whose M1 or M2 shapes, or vias to M2 or M3, cross a new
+       cell is routed again with the changed nets.
      - sign-off ``lvs`` and ``routing``
    * - E8
      - The held-net route holds the other nets as special wires, and the
@@ -214,7 +216,33 @@ on the first form of the change.
        routing check found 80 spacing violations beside the new wires, 58 of
        them corner spacing on M3.
      - serious
-     - Open. Judge each round by sign-off's rules, for example by a check of
-       the spliced database with every net regular, and free the held nets
-       that it names.
+     - After each round the spliced wires are checked by the router's own
+       checker with every net regular, and each held net that meets a
+       changed net in a violation is routed again in the next round. On the
+       fourth try's route the check found the 82 corner-spacing violations
+       that sign-off had found.
      - sign-off ``routing``
+   * - E9
+     - The compares hang on the nets that run from the output registers to
+       the ``sample_out`` ports, and their wires and pins load those paths.
+       With the compare stage placed beside the words, placement estimates
+       put three output ports 33 to 48 ps later than in the release.
+     - serious
+     - Each release net that runs to an output port through buffers and
+       inverters alone gets a BUFx2 beside its driver, which carries the
+       new loads.
+     - sign-off ``slack`` (output setup)
+   * - E10
+     - A new flop on the leaf of the nearest free-running register can lie
+       100 um or more from that leaf, and the leaf's wire then grows for
+       every register on it. Placement estimates gave a clock edge of 270 ps
+       at a new flop, the output register of ``sample_out_valid`` 48 ps
+       later, and new flops 120 ps later at FF than the output registers
+       that feed them.
+     - serious
+     - Each new flop is placed beside the nearest free-running scan flop or
+       clock gate whose leaf it then joins, a leaf driven by an x4 cell or
+       stronger takes one new flop for every four sinks, up to three, and
+       data and scan inputs of new flops get hold buffers to 30 ps on the
+       estimates.
+     - sign-off ``clocks`` and ``slack``, ``make clock-skew``

@@ -82,8 +82,9 @@ eco-clock-scan: eco-place
 # 5_2_route, which the release's swap and finishing stages then read. A new
 # route can't always reach a pin beside a held via or patch, and the scratch
 # router misses some spacing rules against held wires, which a check of the
-# spliced wires then finds. Either names the held nets in its violations, and
-# the next round routes them again too.
+# spliced wires then finds. Either names the held nets in its violations. The
+# next round routes the first kind again from scratch, and keeps the second
+# kind regular from their own wires, which the router repairs where needed.
 ECO_ROUTE_THREADS ?= 8
 ECO_ROUTE_ITERATIONS ?= 30
 ECO_ROUTE_ROUNDS ?= 5
@@ -95,16 +96,20 @@ eco-route: eco-clock-scan
 	    --eco $(ECO_RESULTS)/7_3_clock_scan.odb --out $(ECO_RESULTS)/7_4_prepared.odb --nets $(ECO_RESULTS)/7_4_route_nets.txt && \
 	  cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc && \
 	  cp $(ECO_RESULTS)/7_4_route_nets.txt $(ECO_RESULTS)/7_4_routed_nets.txt && \
+	  : > $(ECO_RESULTS)/7_4_kept_nets.txt && \
 	  for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
-	    echo "eco-route: round $$round with $$(wc -l < $(ECO_RESULTS)/7_4_routed_nets.txt) nets"; \
+	    echo "eco-route: round $$round with $$(wc -l < $(ECO_RESULTS)/7_4_routed_nets.txt) nets, $$(wc -l < $(ECO_RESULTS)/7_4_kept_nets.txt) kept from their wires"; \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_route_held.tcl RUN_LOG_NAME_STEM=7_4_route_$$round NUM_CORES=$(ECO_ROUTE_THREADS) \
 	      ECO_ROUTE_INPUT=$(ECO_RESULTS)/7_4_prepared.odb ECO_ROUTE_NETS=$(ECO_RESULTS)/7_4_routed_nets.txt \
+	      ECO_ROUTE_KEEP=$(ECO_RESULTS)/7_4_kept_nets.txt \
 	      ECO_ROUTE_OUTPUT=$(ECO_RESULTS)/5_2_route.odb ECO_ROUTE_WORK=$(ECO_RESULTS)/7_4_route_$$round \
 	      ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) > $(ECO_RESULTS)/7_4_route_$$round.log 2>&1 && break; \
-	    grep '^eco_route: ' $(ECO_RESULTS)/7_4_route_$$round.log; \
+	    grep '^eco_route: ' $(ECO_RESULTS)/7_4_route_$$round.log | cut -c1-300; \
 	    held=$$(sed -n 's/^eco_route: held nets in the violations: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
-	    [ -n "$$held" ] || { echo "eco-route: round $$round failed with no held net to free"; exit 1; }; \
-	    printf '%s\n' $$held >> $(ECO_RESULTS)/7_4_routed_nets.txt; \
+	    beside=$$(sed -n 's/^eco_route: held nets beside the changed wires: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
+	    [ -n "$$held$$beside" ] || { echo "eco-route: round $$round failed with no held net to free"; exit 1; }; \
+	    [ -z "$$held" ] || printf '%s\n' $$held >> $(ECO_RESULTS)/7_4_routed_nets.txt; \
+	    [ -z "$$beside" ] || printf '%s\n' $$beside >> $(ECO_RESULTS)/7_4_kept_nets.txt; \
 	  done && \
 	  grep '^eco_route: ' $(ECO_RESULTS)/7_4_route_*.log | tail -8 && \
 	  [ -f $(ECO_RESULTS)/5_2_route.odb ])

@@ -136,6 +136,27 @@ foreach name $names {
 }
 puts "eco_route: [llength $names] changed nets, $routable with two or more pins"
 
+# Read the held nets that an earlier round's check found beside the changed
+# wires. They stay regular with their own wires, which the router keeps
+# except where it must repair them.
+set kept {}
+if {[info exists ::env(ECO_ROUTE_KEEP)] && [file exists $::env(ECO_ROUTE_KEEP)]} {
+  set channel [open $::env(ECO_ROUTE_KEEP)]
+  foreach name [lsort -unique [split [string trim [read $channel]] \n]] {
+    if {$name eq "" || [lsearch -exact $names $name] >= 0} continue
+    set net [$block findNet $name]
+    if {$net == "NULL"} { error "eco_route: net $name is not in $input" }
+    if {[$net isSpecial]} { error "eco_route: net $name is special" }
+    lappend kept $name
+  }
+  close $channel
+}
+puts "eco_route: [llength $kept] held nets routed again from their own wires"
+set regular_file $work_dir/eco_route_regular.txt
+set channel [open $regular_file w]
+puts $channel [join [concat $names $kept] \n]
+close $channel
+
 # Write the reference DEF
 set before_def $work_dir/eco_route_before.def
 write_def $before_def
@@ -146,6 +167,7 @@ set scratch_start [clock seconds]
 set ::env(ECO_ROUTE_DEF) $before_def
 set ::env(ECO_ROUTE_SCRATCH) $work_dir/eco_route_scratch.odb
 set ::env(ECO_ROUTE_DRC) $work_dir/eco_route_drc.rpt
+set ::env(ECO_ROUTE_NETS) $regular_file
 set ::env(NUM_CORES) $threads
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 exec $openroad -exit -no_init -no_splash -threads $threads $script_dir/eco_route_scratch.tcl >@ stdout 2>@ stderr
@@ -165,22 +187,35 @@ foreach name $names {
     lappend unrouted $name
   }
 }
+foreach name $kept {
+  set net [$block findNet $name]
+  set source_net [$scratch_block findNet $name]
+  if {[$source_net getWire] == "NULL"} {
+    lappend unrouted $name
+    continue
+  }
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  copy_wire $source_net $net
+}
 odb::dbDatabase_destroy $scratch_db
 if {[llength $unrouted] > 0} {
   error "eco_route: [llength $unrouted] changed nets are not routed: [lrange $unrouted 0 9]"
 }
-puts "eco_route: copied the wires of $routable nets"
+puts "eco_route: copied the wires of $routable changed and [llength $kept] kept nets"
 
 # Check the spliced wires with every net regular. The scratch router holds the
 # other nets as special wires and applies fewer spacing rules against them,
 # such as corner spacing on M2 and M3. A held net that meets a changed net in
-# a violation is routed again in the next round. Violations of one net alone
-# are left out, because the release's own wires give such markers here too.
+# a violation is kept regular in the next round, from its own wires.
+# Violations of one net alone are left out, because the release's own wires
+# give such markers here too.
 set xmin 1e12
 set ymin 1e12
 set xmax -1e12
 set ymax -1e12
-foreach name $names {
+foreach name [concat $names $kept] {
   foreach iterm [[$block findNet $name] getITerms] {
     set box [[$iterm getInst] getBBox]
     set xmin [expr {min($xmin, [$box xMin])}]
@@ -196,7 +231,7 @@ set channel [open $check_report]
 set report [read $channel]
 close $channel
 set changed_names [dict create]
-foreach name $names {
+foreach name [concat $names $kept] {
   dict set changed_names $name 1
 }
 set supply_names [dict create]
@@ -230,7 +265,7 @@ if {$against > 0} {
   if {[dict size $blocking] == 0} {
     error "eco_route: $against violations between changed nets alone, see $check_report"
   }
-  puts "eco_route: held nets in the violations: [join [dict keys $blocking] { }]"
+  puts "eco_route: held nets beside the changed wires: [join [dict keys $blocking] { }]"
   puts "eco_route: see $check_report"
   exit 1
 }
