@@ -98,7 +98,7 @@ eco-route: eco-clock-scan
 	  cp $(ECO_RESULTS)/7_4_route_nets.txt $(ECO_RESULTS)/7_4_routed_nets.txt && \
 	  : > $(ECO_RESULTS)/7_4_kept_nets.txt && \
 	  for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
-	    echo "eco-route: round $$round with $$(wc -l < $(ECO_RESULTS)/7_4_routed_nets.txt) nets, $$(wc -l < $(ECO_RESULTS)/7_4_kept_nets.txt) kept from their wires"; \
+	    echo "eco-route: round $$round with $$(wc -l < $(ECO_RESULTS)/7_4_routed_nets.txt) nets and $$(wc -l < $(ECO_RESULTS)/7_4_kept_nets.txt) kept from their wires"; \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_route_held.tcl RUN_LOG_NAME_STEM=7_4_route_$$round NUM_CORES=$(ECO_ROUTE_THREADS) \
 	      ECO_ROUTE_INPUT=$(ECO_RESULTS)/7_4_prepared.odb ECO_ROUTE_NETS=$(ECO_RESULTS)/7_4_routed_nets.txt \
 	      ECO_ROUTE_KEEP=$(ECO_RESULTS)/7_4_kept_nets.txt \
