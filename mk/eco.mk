@@ -87,7 +87,12 @@ eco-clock-scan: eco-place
 # kind regular from their own wires, which the router repairs where needed.
 ECO_ROUTE_THREADS ?= 8
 ECO_ROUTE_ITERATIONS ?= 30
-ECO_ROUTE_ROUNDS ?= 5
+ECO_ROUTE_ROUNDS ?= 9
+
+# A run stopped after a round can go on from the next one, with the net lists
+# that the earlier rounds left, by setting ECO_ROUTE_FIRST. Every round reads
+# the same prepared database, so the result equals that of one whole run.
+ECO_ROUTE_FIRST ?= 1
 
 eco-route: eco-clock-scan
 	$(call top_stage,eco-route,$(TOP_STAMPS)/eco-clock-scan $(TOP_ROOT)/scripts/eco_route_prep.py $(wildcard $(TOP_SCRIPT_DIR)/eco_route_*.tcl),End,$(ECO_RESULTS)/5_2_route.odb, \
@@ -95,9 +100,9 @@ eco-route: eco-clock-scan
 	  openroad -python -exit -no_init $(TOP_ROOT)/scripts/eco_route_prep.py --start $(ECO_BASE)/6_final.odb \
 	    --eco $(ECO_RESULTS)/7_3_clock_scan.odb --out $(ECO_RESULTS)/7_4_prepared.odb --nets $(ECO_RESULTS)/7_4_route_nets.txt && \
 	  cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc && \
-	  cp $(ECO_RESULTS)/7_4_route_nets.txt $(ECO_RESULTS)/7_4_routed_nets.txt && \
-	  : > $(ECO_RESULTS)/7_4_kept_nets.txt && \
-	  for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+	  { [ $(ECO_ROUTE_FIRST) -gt 1 ] || { cp $(ECO_RESULTS)/7_4_route_nets.txt $(ECO_RESULTS)/7_4_routed_nets.txt && \
+	    : > $(ECO_RESULTS)/7_4_kept_nets.txt; }; } && \
+	  for round in $$(seq $(ECO_ROUTE_FIRST) $(ECO_ROUTE_ROUNDS)); do \
 	    echo "eco-route: round $$round with $$(wc -l < $(ECO_RESULTS)/7_4_routed_nets.txt) nets and $$(wc -l < $(ECO_RESULTS)/7_4_kept_nets.txt) kept from their wires"; \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_route_held.tcl RUN_LOG_NAME_STEM=7_4_route_$$round NUM_CORES=$(ECO_ROUTE_THREADS) \
 	      ECO_ROUTE_INPUT=$(ECO_RESULTS)/7_4_prepared.odb ECO_ROUTE_NETS=$(ECO_RESULTS)/7_4_routed_nets.txt \

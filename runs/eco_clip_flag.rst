@@ -267,6 +267,42 @@ buffers sit on their flops and are not marked.
 
 .. image:: pictures/lin_top_eco_region.png
 
+Try 5: the compare stage
+------------------------
+
+The patched RTL now registers each word's rail compare, and a copy of
+``sample_out_valid``, beside the output registers, and forms the flag a cycle
+later (case E6). The netlist stage copied 300 gates and 26 flops and removed
+the same 34 cells. The stages were first judged on placement estimates, with
+the clock propagated, 5% derates and ``estimate_parasitics -placement``, and
+each finding went into the scripts before the route:
+
+- The flag's flops placed by the pull of their pins put the compare and the
+  long wire in the same cycle. The sampling flops are now fixed beside the
+  drivers that their compare reads, so the wire to the flag falls in the
+  next cycle.
+- A new flop on the leaf of the nearest free register could lie 100 um from
+  it: a 270 ps clock edge at ``at_rail_seen[0]``, and the
+  ``sample_out_valid`` register 48 ps later once a new flop joined its leaf.
+  Each new flop now stands beside the scan flop or clock gate whose leaf it
+  joins (case E10).
+- The compares loaded the paths to the ports: ``sample_out[83]`` came out at
+  -14.5 ps against +33.5 ps in the release's estimate. 227 BUFx2 cells beside
+  the drivers of those nets now carry the new loads (case E9).
+- One scan chain through all new flops left links of over 100 um on their
+  functional outputs, with 800 ps edges. Each new flop is now spliced into
+  its nearest link.
+
+On the final placement the flag's setup at SS read +121.6 ps and every new
+path at least +77.7 ps, the release's worst paths and ports came out within
+3 ps of its own estimate (``sample_out[83]`` +30.6 ps, ``sample_out_valid``
++60.5 ps against +70.9 ps), and no new net broke the slew or capacitance
+limit. The placement stage added 634 cells (the 326 of the netlist, 227
+port-tap buffers and 81 buffers on long connections) and sized up 107 new
+gates, and the clock and scan stage added 92 hold buffers.
+
+ROUTE_RESULT
+
 Release 1.1 stays open. What it needs, in order:
 
 #. The flag formed over two core cycles (case E6), in the RTL patch, the
