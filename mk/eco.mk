@@ -112,9 +112,13 @@ eco-route: eco-clock-scan
 	    grep '^eco_route: ' $(ECO_RESULTS)/7_4_route_$$round.log | cut -c1-300; \
 	    held=$$(sed -n 's/^eco_route: held nets in the violations: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
 	    beside=$$(sed -n 's/^eco_route: held nets beside the changed wires: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
-	    [ -n "$$held$$beside" ] || { echo "eco-route: round $$round failed with no held net to free"; exit 1; }; \
+	    stuck=$$(sed -n 's/^eco_route: kept nets in the violations: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
+	    [ -n "$$held$$beside$$stuck" ] || { echo "eco-route: round $$round failed with no held net to free"; exit 1; }; \
 	    [ -z "$$held" ] || printf '%s\n' $$held >> $(ECO_RESULTS)/7_4_routed_nets.txt; \
 	    [ -z "$$beside" ] || printf '%s\n' $$beside >> $(ECO_RESULTS)/7_4_kept_nets.txt; \
+	    [ -z "$$stuck" ] || { printf '%s\n' $$stuck >> $(ECO_RESULTS)/7_4_routed_nets.txt; \
+	      printf '%s\n' $$stuck | grep -v -x -F -f - $(ECO_RESULTS)/7_4_kept_nets.txt > $(ECO_RESULTS)/7_4_kept_nets.next || true; \
+	      mv $(ECO_RESULTS)/7_4_kept_nets.next $(ECO_RESULTS)/7_4_kept_nets.txt; }; \
 	  done && \
 	  grep '^eco_route: ' $(ECO_RESULTS)/7_4_route_*.log | tail -8 && \
 	  [ -f $(ECO_RESULTS)/5_2_route.odb ])

@@ -85,7 +85,17 @@ detailed_route {*}$options
 write_db $::env(ECO_ROUTE_SCRATCH)
 
 # Count the violations left, and name the held nets in them. Such a net
-# can be rerouted by adding it to the changed nets.
+# can be rerouted by adding it to the changed nets. Name too the nets kept
+# from their own wires, which the router could not repair from there and
+# which the next round routes from scratch.
+set kept [dict create]
+if {[info exists ::env(ECO_ROUTE_KEEP)] && [file exists $::env(ECO_ROUTE_KEEP)]} {
+  set channel [open $::env(ECO_ROUTE_KEEP)]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set kept $name 1
+  }
+  close $channel
+}
 set channel [open $::env(ECO_ROUTE_DRC)]
 set report [read $channel]
 close $channel
@@ -93,14 +103,18 @@ set violations [regexp -all -line {^\s*violation type} $report]
 puts "eco_route: $violations violations after detailed routing"
 if {$violations > 0} {
   set blocking [dict create]
+  set stuck [dict create]
   # Leave out the supplies, which stay where they are. Names are written
   # one by one, because a list would brace the escaped bus names.
   foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
     if {![dict exists $changed $name] && ![dict exists $supplies $name]} {
       dict set blocking $name 1
+    } elseif {[dict exists $kept $name]} {
+      dict set stuck $name 1
     }
   }
   puts "eco_route: held nets in the violations: [join [dict keys $blocking] { }]"
+  puts "eco_route: kept nets in the violations: [join [dict keys $stuck] { }]"
   puts "eco_route: see $::env(ECO_ROUTE_DRC)"
   exit 1
 }
