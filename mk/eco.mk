@@ -83,11 +83,13 @@ eco-clock-scan: eco-place
 # route can't always reach a pin beside a held via or patch, and the scratch
 # router misses some spacing rules against held wires, which a check of the
 # spliced wires then finds. Either names the held nets in its violations. The
-# next round routes the first kind again from scratch, and keeps the second
-# kind regular from their own wires, which the router repairs where needed.
+# next round routes the first kind from scratch. After a failed check it
+# starts from the spliced database, with the changed nets and those named kept
+# regular from their own wires, which the router repairs where needed. Kept
+# nets that the router can't repair from their wires are routed from scratch.
 ECO_ROUTE_THREADS ?= 8
 ECO_ROUTE_ITERATIONS ?= 30
-ECO_ROUTE_ROUNDS ?= 9
+ECO_ROUTE_ROUNDS ?= 12
 
 # A run stopped after a round can go on from the next one, with the net lists
 # that the earlier rounds left, by setting ECO_ROUTE_FIRST. Every round reads
@@ -100,25 +102,30 @@ eco-route: eco-clock-scan
 	  openroad -python -exit -no_init $(TOP_ROOT)/scripts/eco_route_prep.py --start $(ECO_BASE)/6_final.odb \
 	    --eco $(ECO_RESULTS)/7_3_clock_scan.odb --out $(ECO_RESULTS)/7_4_prepared.odb --nets $(ECO_RESULTS)/7_4_route_nets.txt && \
 	  cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc && \
-	  { [ $(ECO_ROUTE_FIRST) -gt 1 ] || { cp $(ECO_RESULTS)/7_4_route_nets.txt $(ECO_RESULTS)/7_4_routed_nets.txt && \
-	    : > $(ECO_RESULTS)/7_4_kept_nets.txt; }; } && \
+	  { [ $(ECO_ROUTE_FIRST) -gt 1 ] || { cp $(ECO_RESULTS)/7_4_route_nets.txt $(ECO_RESULTS)/7_4_round_nets.txt && \
+	    cp $(ECO_RESULTS)/7_4_route_nets.txt $(ECO_RESULTS)/7_4_routed_nets.txt && \
+	    : > $(ECO_RESULTS)/7_4_kept_nets.txt && echo $(ECO_RESULTS)/7_4_prepared.odb > $(ECO_RESULTS)/7_4_round_input.txt; }; } && \
 	  for round in $$(seq $(ECO_ROUTE_FIRST) $(ECO_ROUTE_ROUNDS)); do \
-	    echo "eco-route: round $$round with $$(wc -l < $(ECO_RESULTS)/7_4_routed_nets.txt) nets and $$(wc -l < $(ECO_RESULTS)/7_4_kept_nets.txt) kept from their wires"; \
+	    echo "eco-route: round $$round from $$(cat $(ECO_RESULTS)/7_4_round_input.txt) with $$(wc -l < $(ECO_RESULTS)/7_4_round_nets.txt) nets routed and $$(wc -l < $(ECO_RESULTS)/7_4_kept_nets.txt) kept from their wires"; \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_route_held.tcl RUN_LOG_NAME_STEM=7_4_route_$$round NUM_CORES=$(ECO_ROUTE_THREADS) \
-	      ECO_ROUTE_INPUT=$(ECO_RESULTS)/7_4_prepared.odb ECO_ROUTE_NETS=$(ECO_RESULTS)/7_4_routed_nets.txt \
+	      ECO_ROUTE_INPUT=$$(cat $(ECO_RESULTS)/7_4_round_input.txt) ECO_ROUTE_NETS=$(ECO_RESULTS)/7_4_round_nets.txt \
 	      ECO_ROUTE_KEEP=$(ECO_RESULTS)/7_4_kept_nets.txt \
 	      ECO_ROUTE_OUTPUT=$(ECO_RESULTS)/5_2_route.odb ECO_ROUTE_WORK=$(ECO_RESULTS)/7_4_route_$$round \
 	      ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) > $(ECO_RESULTS)/7_4_route_$$round.log 2>&1 && break; \
 	    grep '^eco_route: ' $(ECO_RESULTS)/7_4_route_$$round.log | cut -c1-300; \
 	    held=$$(sed -n 's/^eco_route: held nets in the violations: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
-	    beside=$$(sed -n 's/^eco_route: held nets beside the changed wires: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
 	    stuck=$$(sed -n 's/^eco_route: kept nets in the violations: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
-	    [ -n "$$held$$beside$$stuck" ] || { echo "eco-route: round $$round failed with no held net to free"; exit 1; }; \
-	    [ -z "$$held" ] || printf '%s\n' $$held >> $(ECO_RESULTS)/7_4_routed_nets.txt; \
-	    [ -z "$$beside" ] || printf '%s\n' $$beside >> $(ECO_RESULTS)/7_4_kept_nets.txt; \
-	    [ -z "$$stuck" ] || { printf '%s\n' $$stuck >> $(ECO_RESULTS)/7_4_routed_nets.txt; \
+	    beside=$$(sed -n 's/^eco_route: held nets beside the changed wires: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
+	    spliced=$$(sed -n 's/^eco_route: spliced database //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
+	    [ -n "$$held$$stuck$$beside" ] || { echo "eco-route: round $$round failed with no held net to free"; exit 1; }; \
+	    [ -z "$$held" ] || printf '%s\n' $$held | tee -a $(ECO_RESULTS)/7_4_routed_nets.txt >> $(ECO_RESULTS)/7_4_round_nets.txt; \
+	    [ -z "$$stuck" ] || { printf '%s\n' $$stuck >> $(ECO_RESULTS)/7_4_round_nets.txt; \
 	      printf '%s\n' $$stuck | grep -v -x -F -f - $(ECO_RESULTS)/7_4_kept_nets.txt > $(ECO_RESULTS)/7_4_kept_nets.next || true; \
 	      mv $(ECO_RESULTS)/7_4_kept_nets.next $(ECO_RESULTS)/7_4_kept_nets.txt; }; \
+	    [ -z "$$beside" ] || { printf '%s\n' $$beside >> $(ECO_RESULTS)/7_4_routed_nets.txt; \
+	      { cat $(ECO_RESULTS)/7_4_round_nets.txt $(ECO_RESULTS)/7_4_kept_nets.txt; printf '%s\n' $$beside; } | sort -u > $(ECO_RESULTS)/7_4_kept_nets.next; \
+	      mv $(ECO_RESULTS)/7_4_kept_nets.next $(ECO_RESULTS)/7_4_kept_nets.txt; : > $(ECO_RESULTS)/7_4_round_nets.txt; \
+	      cp $$spliced $(ECO_RESULTS)/7_4_spliced_$$round.odb; echo $(ECO_RESULTS)/7_4_spliced_$$round.odb > $(ECO_RESULTS)/7_4_round_input.txt; }; \
 	  done && \
 	  grep '^eco_route: ' $(ECO_RESULTS)/7_4_route_*.log | tail -8 && \
 	  [ -f $(ECO_RESULTS)/5_2_route.odb ])

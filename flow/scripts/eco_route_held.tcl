@@ -121,7 +121,7 @@ puts "eco_route: reading $input"
 read_db $input
 set block [ord::get_db_block]
 set channel [open $net_file]
-set names [lsort -unique [split [string trim [read $channel]] \n]]
+set names [lsearch -all -inline -not -exact [lsort -unique [split [string trim [read $channel]] \n]] {}]
 close $channel
 set routable 0
 foreach name $names {
@@ -205,6 +205,18 @@ if {[llength $unrouted] > 0} {
 }
 puts "eco_route: copied the wires of $routable changed and [llength $kept] kept nets"
 
+# Write the result under a scratch name until the comparison and the check
+# pass
+set result $work_dir/eco_route_result.odb
+write_db $result
+set after_def $work_dir/eco_route_after.def
+write_def $after_def
+
+# Compare every other wire and every placement
+set ::env(ECO_ROUTE_BEFORE) $before_def
+set ::env(ECO_ROUTE_AFTER) $after_def
+exec tclsh $script_dir/eco_route_compare.tcl >@ stdout 2>@ stderr
+
 # Check the spliced wires with every net regular. The scratch router holds the
 # other nets as special wires and applies fewer spacing rules against them,
 # such as corner spacing on M2 and M3. A held net that meets a changed net in
@@ -267,18 +279,9 @@ if {$against > 0} {
   }
   puts "eco_route: held nets beside the changed wires: [join [dict keys $blocking] { }]"
   puts "eco_route: see $check_report"
+  puts "eco_route: spliced database $result"
   exit 1
 }
 
-# Write the result under a scratch name until the comparison passes
-set result $work_dir/eco_route_result.odb
-write_db $result
-set after_def $work_dir/eco_route_after.def
-write_def $after_def
-
-# Compare every other wire and every placement
-set ::env(ECO_ROUTE_BEFORE) $before_def
-set ::env(ECO_ROUTE_AFTER) $after_def
-exec tclsh $script_dir/eco_route_compare.tcl >@ stdout 2>@ stderr
 file rename -force $result $output
 puts "eco_route: wrote $output in [expr {[clock seconds] - $start}] s"
