@@ -164,39 +164,14 @@ dict for {domain names} $scan_links {
   foreach name [lsort -unique $names] {
     set scan_in [[$block findInst $name] findITerm SI]
     set link [$scan_in getNet]
-    set driver ""
-    foreach iterm [$link getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $link]
     if {$driver eq ""} continue
     lassign [centre $driver] x0 y0
     lassign [centre [$scan_in getInst]] x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     if {$length <= 60 * $micron} continue
     set count [expr {int(ceil(double($length) / (90 * $micron)))}]
-    set across [expr {abs($x1 - $x0)}]
-    $scan_in disconnect
-    set input $link
-    for {set index 0} {$index < $count} {incr index} {
-      set distance [expr {$index * $length / $count}]
-      if {$distance <= $across} {
-        set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
-        set y $y0
-      } else {
-        set x $x1
-        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
-      }
-      set buffer [odb::dbInst_create $block $scan_buffer eco_scan_buffer_[llength $scan_buffers]]
-      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $input
-      set input [odb::dbNet_create $block eco_scan_net_[llength $scan_buffers]]
-      [$buffer findITerm Y] connect $input
-      lappend scan_buffers $buffer
-    }
-    $scan_in connect $input
+    lappend scan_buffers {*}[buffer_path $block $scan_buffer eco_scan [llength $scan_buffers] $link $scan_in $x0 $y0 $x1 $y1 $count]
     puts $record [format "scan buffers %d on the link to %s/SI, %.0f um" $count $name [expr {double($length) / $micron}]]
     utl::info FLW 1012 [format "ECO: %d buffers on the %.0f um scan link to %s/SI" $count [expr {double($length) / $micron}] $name]
   }

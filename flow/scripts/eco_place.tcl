@@ -120,12 +120,7 @@ foreach inst $all_new {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "" || [lsearch -exact $all_new $driver] >= 0 || ![reaches_port $net 6]} continue
     dict lappend port_taps [$net getName] $iterm
   }
@@ -134,11 +129,7 @@ set tap_master [$db findMaster BUFx2_ASAP7_75t_R]
 set tap_buffers {}
 dict for {name iterms} $port_taps {
   set net [$block findNet $name]
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
-    }
-  }
+  set driver [net_driver $net]
   set index [llength $tap_buffers]
   set buffer [odb::dbInst_create $block $tap_master eco_tap_buffer_$index]
   set tapped [odb::dbNet_create $block eco_tap_net_$index]
@@ -346,12 +337,7 @@ foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set driver_inst ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver_inst [$other getInst]
-      }
-    }
+    set driver_inst [net_driver $net]
     if {$driver_inst eq "" || [lsearch -exact $new_cells $driver_inst] >= 0} continue
     set best $net
     set best_distance [nearest_pin_distance $net $x $y $inst]
@@ -425,28 +411,8 @@ foreach connection $connections {
   }
   if {$reach <= $connection_limit} continue
   set count [expr {int(ceil(double($length) / $step))}]
-  set input $net
-  $sink disconnect
-  for {set index 0} {$index < $count} {incr index} {
-    set distance [expr {$index * $length / $count}]
-    set across [expr {abs($x1 - $x0)}]
-    if {$distance <= $across} {
-      set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
-    }
-    incr buffer_count
-    set buffer [odb::dbInst_create $block $buffer_master "eco_crossing_buffer_$buffer_count"]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input
-    set input [odb::dbNet_create $block "eco_crossing_net_$buffer_count"]
-    [$buffer findITerm Y] connect $input
-    lappend new_cells $buffer
-  }
-  $sink connect $input
+  lappend new_cells {*}[buffer_path $block $buffer_master eco_crossing [expr {$buffer_count + 1}] $net $sink $x0 $y0 $x1 $y1 $count]
+  incr buffer_count $count
   lappend buffered_nets [format "%s to %s: %.0f um, %d buffers" [$net getName] \
     [[$sink getInst] getName]/[[$sink getMTerm] getName] [expr {double($length) / $micron}] $count]
 }

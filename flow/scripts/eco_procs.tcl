@@ -38,9 +38,8 @@ proc clock_root {net} {
 # List the scan flops and clock gates on the free-running clock of a root,
 # each with its leaf net, centre and the number of new flops that its leaf
 # may take: one for every four sinks, from one up to three. Leaves driven by
-# a cell weaker than x4, such as the small buffers that balance the gated
-# branches, are left out, because a new flop on one of them delayed a whole
-# gated branch by over 30 ps in placement estimates.
+# a cell weaker than x4 are left out, because an added pin moves a weak
+# driver's arrival the most.
 proc clock_sinks {block root skip} {
   set sinks {}
   foreach inst [$block getInsts] {
@@ -74,4 +73,44 @@ proc nearest_sink {sinks x y joined} {
     }
   }
   return $best
+}
+
+# Return the instance that drives a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Put a number of buffers between a net and one of its sink pins, along the
+# path from (x0, y0) to (x1, y1) that runs first across and then up or down,
+# named from the given index on, and return them
+proc buffer_path {block master prefix index input sink x0 y0 x1 y1 count} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set across [expr {abs($x1 - $x0)}]
+  set buffers {}
+  $sink disconnect
+  for {set step 0} {$step < $count} {incr step} {
+    set distance [expr {$step * $length / $count}]
+    if {$distance <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
+    }
+    set number [expr {$index + $step}]
+    set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$number]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block ${prefix}_net_$number]
+    [$buffer findITerm Y] connect $input
+    lappend buffers $buffer
+  }
+  $sink connect $input
+  return $buffers
 }
