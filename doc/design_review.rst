@@ -216,11 +216,14 @@ on the first form of the change.
        routing check found 80 spacing violations beside the new wires, 58 of
        them corner spacing on M3.
      - serious
-     - After each round the spliced wires are checked by the router's own
-       checker with every net regular, and each held net that meets a
-       changed net in a violation is routed again in the next round. On the
-       fourth try's route the check found the 82 corner-spacing violations
-       that sign-off had found.
+     - Open. After each round the spliced wires are checked by the router's
+       own checker with every net regular, and the held nets that meet a
+       changed net in a violation go into the next round. On the fourth
+       try's route the check found the 82 corner-spacing violations that
+       sign-off had found. On the fifth try the rounds did not converge,
+       since each one leaves new wires beside other held ones. The fallback
+       is a full detailed route from the kept placement, with the top timed
+       again in full.
      - sign-off ``routing``
    * - E9
      - The compares hang on the nets that run from the output registers to

@@ -559,6 +559,11 @@ protocol can show.
        edge. Only a master that drops ``ring_req`` during a clear, which the
        protocol forbids, would see a difference
 
+The reset of the registered valid flag in ``lin_clip`` was not drawn as a
+mutant. Removed, it would change no output either: a core reset lasts at
+least two ``clk`` edges behind its synchronizer, ``sample_out_valid`` is low
+from the first of them, and the flag is held clear throughout.
+
 Open items
 ----------
 

@@ -8,26 +8,30 @@ Release 1.1 is to add the sticky clip flag ``CLIP`` at ring address 0x0C,
 which firmware reads to mark an overrange sweep (:doc:`interface`). Release
 1.0 is with the chip team, so the change is a functional ECO on its routed
 top, with the tile and every existing cell of the top kept as released. It
-is not released: the routed ECO fails flat timing at SS by 89.5 ps on the
-path that forms the flag (case E6 of :doc:`design_review`), and its sign-off
-has not passed. Use release 1.0, which has no ``CLIP`` register, until a
+is not released: the route of its changed nets with every other wire held
+has not ended clean, and its sign-off has not been run on a routed database
+of this form. Use release 1.0, which has no ``CLIP`` register, until a
 release 1.1 section replaces this one.
 
 What stands, from ``runs/eco_clip_flag.rst``:
 
 - The RTL, model and testbench changes are patches in ``eco/``, and make
-  rebuilds release 1.0 unchanged. The patched bench passes its 12 runs with
-  100% line and branch coverage and 29 of 30 mutants caught, in CI too.
-- The ECO stages run from make on the rebuilt release database: 352 cells
-  added, 34 removed and none moved, and 878 nets routed with every other
-  wire held. Sign-off's ``frozen`` check passes on it.
-- Flat timing fails at SS and passes at FF, core skew is 75.2 ps at SS and
-  50.1 ps at FF, and every scan chain flushes. Sign-off's LVS passes since
-  the held nets across new cells are routed again (case E7), and its routing
-  check still finds corner spacing between new and held wires (case E8).
-- The fix is an RTL one: the rail compare of each group of output words
-  registered beside its registers, and the flag formed from the group bits a
-  core cycle later.
+  rebuilds release 1.0 unchanged. Each word's rail compare is registered
+  beside the output registers and the flag is set at the second ``clk`` edge
+  after a clipped block, because the flag formed in one cycle from all 16
+  words missed setup at SS by 83 ps after routing (case E6 of
+  :doc:`design_review`). The patched bench passes its 12 runs with 100% line
+  and branch coverage and 29 of 30 mutants caught, in CI too.
+- The ECO stages run from make on the rebuilt release database. On the
+  placement of try 5, 726 cells are added and 34 removed with every release
+  cell locked in place (sign-off's ``frozen`` check has not run on this
+  try), and placement estimates give setup of +77.7 ps or
+  more on every new path with the release's ports and worst paths within 3 ps
+  of their own estimates (cases E9 and E10).
+- The held-net route leaves corner spacing between new and held wires that
+  its scratch router does not see (case E8). A check of the spliced wires
+  now finds them, but the rounds that route the named held nets again had
+  not converged on try 5.
 
 Release 1.0
 -----------

@@ -122,8 +122,8 @@ dont_touch. On the placement estimates the clip path came out at -107.3 ps
 against try 3's -71.8 ps, and the repair found nothing to do on the flow's
 constraints, so that change was not kept.
 
-Where it stands
----------------
+Figures of try 3
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -301,19 +301,98 @@ limit. The placement stage added 634 cells (the 326 of the netlist, 227
 port-tap buffers and 81 buffers on long connections) and sized up 107 new
 gates, and the clock and scan stage added 92 hold buffers.
 
-ROUTE_RESULT
+The held-net route had not ended clean when this try was stopped. Each round routes the
+changed nets in the scratch session and splices them in, and after a round
+that the router ends clean, the router's own checker (``drt::check_drc``)
+judges the spliced wires with every net regular (case E8). On try 4's route
+this check named the 82 corner-spacing violations that sign-off had found, so
+it fails on a known bad input. The rounds of this try:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Routed from scratch, kept from their wires
+     - Router
+     - Check of the spliced wires
+   * - 1
+     - 1,675, none
+     - 6 violations, 2 held nets freed
+     - not run
+   * - 2
+     - 1,677, none
+     - clean
+     - 179 between a changed net and a held one
+   * - 3
+     - 1,677, 162
+     - 53 violations
+     - not run
+   * - 4
+     - 1,688, 162
+     - 12 violations
+     - not run
+   * - 5
+     - 1,690, 162
+     - 8 violations, all among kept nets in the ring node
+     - not run
+   * - 6
+     - 1,697, 155
+     - 2 violations among kept nets
+     - not run
+   * - 7
+     - 1,700, 152
+     - clean
+     - 124 between a changed net and a held one
+   * - 8
+     - 1,700, 258
+     - 77 violations, 10 held nets freed, kept nets in the ring node routed
+       from scratch
+     - not run
+   * - 9
+     - 1,731, 237
+     - 3 violations among kept nets
+     - not run
+   * - 10
+     - 1,736, 233
+     - 1 violation, a held clock net against a kept one
+     - not run
+   * - 11
+     - 1,738, 232
+     - 4 violations
+     - not run
+   * - 12
+     - 1,740, 231
+     - clean, and every other wire, via and placement equal to the
+       release's (82,529 DEF statements)
+     - 96 between a changed net and a held one
+
+Freeing the named held nets from their wires (as in try 4's rounds, tried
+first on this placement: 179, then 136 after one round) or keeping them
+regular from their wires both leave the router to route the 1,700 changed
+nets anew in each round, and the new wires meet other held wires. The route
+stage now starts the round after a failed check from the spliced database,
+with every routed net kept regular from its wires, so that the router
+repairs only where the check found violations. Rounds 8 to 12 still ran from
+the prepared database, since round 7 ran under the earlier script, which kept
+no spliced database.
+Round 12 was the last that the stage allows, so try 5 ended without a
+routed database. Its spliced database of round 12 is where the next round
+would start.
+
+Each round takes 9 to 13 minutes on 8 threads, most of it in the scratch
+session's detailed route.
 
 Release 1.1 stays open. What it needs, in order:
 
-#. The flag formed over two core cycles (case E6), in the RTL patch, the
-   specification, the interface, the model and the bench, with the
-   synthesis and the ECO stages run again.
-#. Each round of the held-net route judged by sign-off's spacing rules (case
-   E8).
-#. Taps on release gates too weak for their new wires isolated, and the new
-   flops kept on leaves that keep the clock edge within 60 ps.
-#. The views of release 1.1 committed, a whole sign-off run with
-   ``--record``, the project's checks on the ECO database, and ``make
-   signoff`` in one go.
+#. A route of the changed nets that ends clean under the router's own check
+   (case E8). If the held-net rounds can't converge, the fallback is
+   a full detailed route from the kept placement, with the top timed again in
+   full and this record saying so. The stages from placement on run again
+   first, since their scripts changed after try 5 (shared procedures, which
+   gave the same placement and clock records on a copy).
+#. The Vt swaps, fill and GDS of the routed database, then the views of
+   release 1.1 committed, a whole sign-off run with ``--record``, the
+   project's checks on the ECO database, and ``make signoff`` in one go.
 
-The stages, the frozen check, the LVS of try 4 and the patched bench stand.
+The stages up to the placement of try 5, the frozen check and LVS of try 4
+and the patched bench stand.

@@ -2,8 +2,8 @@
 
 Release 1.0, commit 623c079, signed off at both levels ([release notes](doc/release_notes.rst)).
 Release 1.1, which adds a clip flag to the register ring as an ECO on the
-routed top, is not signed off yet: its flag path misses setup
-([ECO record](runs/eco_clip_flag.rst)).
+routed top, is not signed off yet: the route of its changed nets with every
+other wire held has not yet ended clean ([ECO record](runs/eco_clip_flag.rst)).
 
 Kasolite-LIN is the frequency-dependent Volterra linearizer of one input channel
 of an 18 GS/s instrument digitizer. In every cycle of its 1.125 GHz clock it
@@ -32,17 +32,18 @@ patches in `eco/`, and `mk/eco.mk` synthesizes the patched RTL, copies the
 changed cones into the release database, places the new cells with every
 existing cell kept in place, joins the new flops to existing clock leaves and
 scan chains, routes the changed nets with every other wire held, swaps Vt,
-fills and writes the GDS. The patched bench passes all 12 runs, with 100% line
-and branch coverage and 29 of 30 mutants caught (`make eco-verify`). The
-routed ECO keeps every cell of the release in place (sign-off `frozen` passes
-on it), but setup at SS fails by 83.0 ps in sign-off (try 4) and by 89.5 ps
-in flat timing (try 3) on the path that forms the flag in one core cycle from all 16 output words, whose registers lie spread
-over 316 um (case E6 of the [design review](doc/design_review.rst)), and
-sign-off finds corner-spacing violations between the new wires and held ones
-(case E8) and slew over its limit where release gates drive new cells. The
-fix of E6 is an RTL one, a pipelined compare, so release 1.1 stays open. The
-[ECO record](runs/eco_clip_flag.rst) gives the four tries and the order of
-the remaining work.
+fills and writes the GDS. Each word's rail compare is registered beside the
+output registers and the flag is formed a cycle later, because a flag formed
+from all 16 words in one cycle missed setup at SS by 83 ps after routing
+(case E6 of the [design review](doc/design_review.rst)). The patched bench
+passes all 12 runs, with 100% line and branch coverage and 29 of 30 mutants
+caught (`make eco-verify`). On placement estimates the ECO of that RTL meets
+setup with +77.7 ps on every new path and leaves the release's ports and
+worst paths within 3 ps of their own estimates. Its route has not ended
+clean: the router in the held-net session does not apply corner spacing
+against held wires (case E8), and the rounds that repair this had not
+converged when try 5 was stopped. Release 1.1 stays open, and the
+[ECO record](runs/eco_clip_flag.rst) gives the tries and the remaining work.
 
 The RTL of both levels is frozen at commit 38f0c34, and so are the outlines
 that the tile's starting utilization of 58% gives: the tile is 52.127 x 89.602
