@@ -126,7 +126,7 @@ pictures:
 .PHONY: eco-pictures
 eco-pictures:
 	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=runs/pictures/lin_top_eco_region.png PICTURE_DIE_PNG=runs/pictures/lin_top_eco_die.png \
-	  ECO_PICTURE_CELLS=$(ECO_RESULTS)/7_2_place_cells.txt ECO_PICTURE_NETS=$(ECO_RESULTS)/7_4_routed_nets.txt \
+	  ECO_PICTURE_CELLS=$(ECO_RESULTS)/7_2_place_cells.txt ECO_PICTURE_NETS=$(if $(filter held,$(ECO_ROUTE_METHOD)),$(ECO_RESULTS)/7_4_routed_nets.txt) \
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -no_init -exit flow/scripts/eco_picture.tcl
 
 # Every level from a clean checkout to GDS with its text views, which sign-off

@@ -96,6 +96,33 @@ ECO_ROUTE_ROUNDS ?= 12
 # the same prepared database, so the result equals that of one whole run.
 ECO_ROUTE_FIRST ?= 1
 
+# The fallback, as design review E8 gives it: a full detailed route from the
+# kept placement. Every signal and clock net loses its wires, and the flow's
+# own global and detailed routing steps route them again with the release's
+# settings, in a variant of its own. The release's repair after global routing
+# is left out, because it would size and add cells after placement; the top is
+# timed again in full by the swap stage and sign-off. ECO_ROUTE_METHOD chooses
+# the method that make runs; the record says which one made release 1.1.
+ECO_ROUTE_METHOD ?= full
+ECO_FULL_RESULTS := $(TOP_WORK)/results/asap7/lin_top/eco_full
+ECO_FULL_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco_full
+ECO_FULL_THREADS ?= 7
+
+.PHONY: eco-route-full
+
+eco-route-full: eco-clock-scan
+	$(call top_stage,eco-route-full,$(TOP_STAMPS)/eco-clock-scan $(TOP_ROOT)/scripts/eco_route_prep.py $(TOP_SCRIPT_DIR)/top_grt_setup.tcl,End,$(ECO_FULL_RESULTS)/5_2_route.odb, \
+	  mkdir -p $(ECO_FULL_RESULTS) && rm -f $(ECO_FULL_RESULTS)/5_1_grt.odb $(ECO_FULL_RESULTS)/5_2_route.odb && \
+	  openroad -python -exit -no_init $(TOP_ROOT)/scripts/eco_route_prep.py --all --start $(ECO_BASE)/6_final.odb \
+	    --eco $(ECO_RESULTS)/7_3_clock_scan.odb --out $(ECO_FULL_RESULTS)/4_cts.odb --nets $(ECO_FULL_RESULTS)/7_4_route_nets.txt && \
+	  cp $(ECO_BASE)/5_1_grt.sdc $(ECO_FULL_RESULTS)/4_cts.sdc && \
+	  $(ECO_FULL_ORFS) NUM_CORES=$(ECO_FULL_THREADS) POST_GLOBAL_ROUTE_TCL= do-5_1_grt do-5_2_route)
+
+ifeq ($(ECO_ROUTE_METHOD),full)
+eco-route: eco-route-full
+	$(call top_stage,eco-route,$(TOP_STAMPS)/eco-route-full,End,$(ECO_RESULTS)/5_2_route.odb, \
+	  cp $(ECO_FULL_RESULTS)/5_2_route.odb $(ECO_FULL_RESULTS)/5_1_grt.sdc $(ECO_FULL_RESULTS)/7_4_route_nets.txt $(ECO_RESULTS)/)
+else ifeq ($(ECO_ROUTE_METHOD),held)
 eco-route: eco-clock-scan
 	$(call top_stage,eco-route,$(TOP_STAMPS)/eco-clock-scan $(TOP_ROOT)/scripts/eco_route_prep.py $(wildcard $(TOP_SCRIPT_DIR)/eco_route_*.tcl),End,$(ECO_RESULTS)/5_2_route.odb, \
 	  rm -f $(ECO_RESULTS)/5_2_route.odb && \
@@ -129,6 +156,10 @@ eco-route: eco-clock-scan
 	  done && \
 	  grep '^eco_route: ' $(ECO_RESULTS)/7_4_route_*.log | tail -8 && \
 	  [ -f $(ECO_RESULTS)/5_2_route.odb ])
+
+else
+$(error ECO_ROUTE_METHOD must be held or full, not $(ECO_ROUTE_METHOD))
+endif
 
 # Vt swaps chosen on the extracted routes and made in a second session, as in
 # the release

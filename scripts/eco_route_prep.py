@@ -12,6 +12,8 @@ parser.add_argument("--start", required=True, help="routed database of the relea
 parser.add_argument("--eco", required=True, help="database with the ECO's cells and connections")
 parser.add_argument("--out", required=True)
 parser.add_argument("--nets", required=True, help="list of the nets to route")
+parser.add_argument("--all", action="store_true",
+                    help="clear the wiring of every signal and clock net, for a full detailed route from the kept placement")
 args = parser.parse_args()
 
 
@@ -98,6 +100,14 @@ say(f"{len(changed)} nets to route ({new} new, {len(changed) - new - len(crossin
 if not changed:
     say("ERROR no net changed")
     sys.exit(1)
+
+# For the full route, every signal and clock net is routed again
+if args.all:
+    listed = {net.getName() for net in changed}
+    unchanged = [net for net in eco.getNets()
+                 if net.getSigType() in ("SIGNAL", "CLOCK") and not net.isSpecial() and net.getName() not in listed]
+    changed.extend(unchanged)
+    say(f"full route: {len(unchanged)} unchanged nets routed again too, {len(changed)} in all")
 
 # Clear their wiring, so that the router draws them afresh
 for net in changed:

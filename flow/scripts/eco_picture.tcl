@@ -32,17 +32,35 @@ foreach name [read_names $::env(ECO_PICTURE_CELLS)] {
   }
   lappend eco_cells $inst
 }
-set eco_nets {}
-foreach name [read_names $::env(ECO_PICTURE_NETS)] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::warn FLW 1022 "ECO picture: no net $name"
-    continue
-  }
-  lappend eco_nets $net
-}
 if {![llength $eco_cells]} {
   utl::error FLW 1023 "ECO picture: none of the cells in $::env(ECO_PICTURE_CELLS) is in the design"
+}
+
+# The ECO's nets: those of a list where one is given, else the signal nets
+# that reach a pin of an ECO cell. After a full route every net was routed
+# again, so the picture then shows the nets that the ECO's cells connect.
+set eco_nets {}
+if {[info exists ::env(ECO_PICTURE_NETS)] && $::env(ECO_PICTURE_NETS) ne ""} {
+  foreach name [read_names $::env(ECO_PICTURE_NETS)] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::warn FLW 1022 "ECO picture: no net $name"
+      continue
+    }
+    lappend eco_nets $net
+  }
+} else {
+  set seen [dict create]
+  foreach inst $eco_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {![dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] 1
+        lappend eco_nets $net
+      }
+    }
+  }
 }
 puts "eco picture: [llength $eco_cells] cells and [llength $eco_nets] nets"
 
