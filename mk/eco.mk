@@ -84,9 +84,14 @@ eco-clock-scan: eco-place
 # router misses some spacing rules against held wires, which a check of the
 # spliced wires then finds. Either names the held nets in its violations. The
 # next round routes the first kind from scratch. After a failed check it
-# starts from the spliced database, with the changed nets and those named kept
-# regular from their own wires, which the router repairs where needed. Kept
-# nets that the router can't repair from their wires are routed from scratch.
+# starts from the spliced database: the changed nets in the check's
+# violations are routed again from scratch, the held nets named there are
+# kept regular from their own wires, so that the router applies every rule
+# between the two, and every other wire is held as spliced. Kept nets that
+# the router can't repair from their wires are routed from scratch. (Keeping
+# every changed net regular from its wires instead left the scratch session's
+# global router with no net to route and the detailed router with no guide,
+# DRT-0626.)
 ECO_ROUTE_THREADS ?= 8
 ECO_ROUTE_ITERATIONS ?= 30
 ECO_ROUTE_ROUNDS ?= 12
@@ -103,7 +108,7 @@ ECO_ROUTE_FIRST ?= 1
 # is left out, because it would size and add cells after placement; the top is
 # timed again in full by the swap stage and sign-off. ECO_ROUTE_METHOD chooses
 # the method that make runs; the record says which one made release 1.1.
-ECO_ROUTE_METHOD ?= full
+ECO_ROUTE_METHOD ?= held
 ECO_FULL_RESULTS := $(TOP_WORK)/results/asap7/lin_top/eco_full
 ECO_FULL_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco_full
 ECO_FULL_THREADS ?= 7
@@ -144,14 +149,18 @@ eco-route: eco-clock-scan
 	    stuck=$$(sed -n 's/^eco_route: kept nets in the violations: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
 	    beside=$$(sed -n 's/^eco_route: held nets beside the changed wires: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
 	    spliced=$$(sed -n 's/^eco_route: spliced database //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
+	    violating=$$(sed -n 's/^eco_route: changed nets in the checked violations: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
 	    [ -n "$$held$$stuck$$beside" ] || { echo "eco-route: round $$round failed with no held net to free"; exit 1; }; \
 	    [ -z "$$held" ] || printf '%s\n' $$held | tee -a $(ECO_RESULTS)/7_4_routed_nets.txt >> $(ECO_RESULTS)/7_4_round_nets.txt; \
 	    [ -z "$$stuck" ] || { printf '%s\n' $$stuck >> $(ECO_RESULTS)/7_4_round_nets.txt; \
 	      printf '%s\n' $$stuck | grep -v -x -F -f - $(ECO_RESULTS)/7_4_kept_nets.txt > $(ECO_RESULTS)/7_4_kept_nets.next || true; \
 	      mv $(ECO_RESULTS)/7_4_kept_nets.next $(ECO_RESULTS)/7_4_kept_nets.txt; }; \
 	    [ -z "$$beside" ] || { printf '%s\n' $$beside >> $(ECO_RESULTS)/7_4_routed_nets.txt; \
-	      { cat $(ECO_RESULTS)/7_4_round_nets.txt $(ECO_RESULTS)/7_4_kept_nets.txt; printf '%s\n' $$beside; } | sort -u > $(ECO_RESULTS)/7_4_kept_nets.next; \
-	      mv $(ECO_RESULTS)/7_4_kept_nets.next $(ECO_RESULTS)/7_4_kept_nets.txt; : > $(ECO_RESULTS)/7_4_round_nets.txt; \
+	      printf '%s\n' $$violating | sort -u > $(ECO_RESULTS)/7_4_violating_nets.txt; \
+	      { cat $(ECO_RESULTS)/7_4_kept_nets.txt; printf '%s\n' $$beside; } | sort -u \
+	        | { grep -v -x -F -f $(ECO_RESULTS)/7_4_violating_nets.txt || true; } > $(ECO_RESULTS)/7_4_kept_nets.next; \
+	      mv $(ECO_RESULTS)/7_4_kept_nets.next $(ECO_RESULTS)/7_4_kept_nets.txt; \
+	      cp $(ECO_RESULTS)/7_4_violating_nets.txt $(ECO_RESULTS)/7_4_round_nets.txt; \
 	      cp $$spliced $(ECO_RESULTS)/7_4_spliced_$$round.odb; echo $(ECO_RESULTS)/7_4_spliced_$$round.odb > $(ECO_RESULTS)/7_4_round_input.txt; }; \
 	  done && \
 	  grep '^eco_route: ' $(ECO_RESULTS)/7_4_route_*.log | tail -8 && \
@@ -162,12 +171,12 @@ $(error ECO_ROUTE_METHOD must be held or full, not $(ECO_ROUTE_METHOD))
 endif
 
 # Vt swaps chosen on the extracted routes and made in a second session, as in
-# the release
+# the release, whose apply script reads escaped names here
 eco-swap: eco-route
-	$(call top_stage,eco-swap,$(TOP_STAMPS)/eco-route $(TOP_SCRIPT_DIR)/top_eco.tcl $(TOP_SCRIPT_DIR)/top_eco_apply.tcl,End,$(ECO_RESULTS)/5_3_eco.odb, \
+	$(call top_stage,eco-swap,$(TOP_STAMPS)/eco-route $(TOP_SCRIPT_DIR)/top_eco.tcl $(TOP_SCRIPT_DIR)/eco_swap_apply.tcl,End,$(ECO_RESULTS)/5_3_eco.odb, \
 	  rm -f $(ECO_RESULTS)/5_3_eco_swaps.txt && \
 	  timeout 1800 env $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=5_3_eco && \
-	  timeout 600 env $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_eco_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_apply)
+	  timeout 600 env $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_apply)
 
 # Fill, final report, GDS and a picture, as in the release
 eco-final: eco-swap

@@ -220,7 +220,8 @@ exec tclsh $script_dir/eco_route_compare.tcl >@ stdout 2>@ stderr
 # Check the spliced wires with every net regular. The scratch router holds the
 # other nets as special wires and applies fewer spacing rules against them,
 # such as corner spacing on M2 and M3. A held net that meets a changed net in
-# a violation is kept regular in the next round, from its own wires.
+# a violation is kept regular in the next round, from its own wires, and the
+# changed nets in such violations are routed again from scratch there.
 # Violations of one net alone are left out, because the release's own wires
 # give such markers here too.
 set xmin 1e12
@@ -253,6 +254,7 @@ foreach net [$block getNets] {
   }
 }
 set blocking [dict create]
+set violating [dict create]
 set against 0
 set pieces [regexp -all -inline {violation type: [^\n]*\n\s*srcs:[^\n]*} $report]
 foreach piece $pieces {
@@ -267,7 +269,9 @@ foreach piece $pieces {
   if {!$touches_changed} continue
   incr against
   foreach name $sources {
-    if {![dict exists $changed_names $name] && ![dict exists $supply_names $name]} {
+    if {[dict exists $changed_names $name]} {
+      dict set violating $name 1
+    } elseif {![dict exists $supply_names $name]} {
       dict set blocking $name 1
     }
   }
@@ -278,6 +282,7 @@ if {$against > 0} {
     error "eco_route: $against violations between changed nets alone, see $check_report"
   }
   puts "eco_route: held nets beside the changed wires: [join [dict keys $blocking] { }]"
+  puts "eco_route: changed nets in the checked violations: [join [dict keys $violating] { }]"
   puts "eco_route: see $check_report"
   puts "eco_route: spliced database $result"
   exit 1
