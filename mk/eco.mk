@@ -108,12 +108,15 @@ ECO_ROUTE_FIRST ?= 1
 # is left out, because it would size and add cells after placement; the top is
 # timed again in full by the swap stage and sign-off. ECO_ROUTE_METHOD chooses
 # the method that make runs; the record says which one made release 1.1.
-ECO_ROUTE_METHOD ?= held
+ECO_ROUTE_METHOD ?= guided
+ECO_HELD_STAGE = $(if $(filter guided,$(ECO_ROUTE_METHOD)),eco-route-held,eco-route)
+ECO_HELD_RESULT = $(ECO_RESULTS)/$(if $(filter guided,$(ECO_ROUTE_METHOD)),7_4_held.txt,5_2_route.odb)
+ECO_HELD_SCRIPTS = $(addprefix $(TOP_SCRIPT_DIR)/,eco_route_held.tcl eco_route_scratch.tcl eco_route_compare.tcl)
 ECO_FULL_RESULTS := $(TOP_WORK)/results/asap7/lin_top/eco_full
 ECO_FULL_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco_full
 ECO_FULL_THREADS ?= 7
 
-.PHONY: eco-route-full
+.PHONY: eco-route-full eco-route-held
 
 eco-route-full: eco-clock-scan
 	$(call top_stage,eco-route-full,$(TOP_STAMPS)/eco-clock-scan $(TOP_ROOT)/scripts/eco_route_prep.py $(TOP_SCRIPT_DIR)/top_grt_setup.tcl,End,$(ECO_FULL_RESULTS)/5_2_route.odb, \
@@ -127,10 +130,10 @@ ifeq ($(ECO_ROUTE_METHOD),full)
 eco-route: eco-route-full
 	$(call top_stage,eco-route,$(TOP_STAMPS)/eco-route-full,End,$(ECO_RESULTS)/5_2_route.odb, \
 	  cp $(ECO_FULL_RESULTS)/5_2_route.odb $(ECO_FULL_RESULTS)/5_1_grt.sdc $(ECO_FULL_RESULTS)/7_4_route_nets.txt $(ECO_RESULTS)/)
-else ifeq ($(ECO_ROUTE_METHOD),held)
-eco-route: eco-clock-scan
-	$(call top_stage,eco-route,$(TOP_STAMPS)/eco-clock-scan $(TOP_ROOT)/scripts/eco_route_prep.py $(wildcard $(TOP_SCRIPT_DIR)/eco_route_*.tcl),End,$(ECO_RESULTS)/5_2_route.odb, \
-	  rm -f $(ECO_RESULTS)/5_2_route.odb && \
+else ifneq ($(filter held guided,$(ECO_ROUTE_METHOD)),)
+$(ECO_HELD_STAGE): eco-clock-scan
+	$(call top_stage,$(ECO_HELD_STAGE),$(TOP_STAMPS)/eco-clock-scan $(TOP_ROOT)/scripts/eco_route_prep.py $(ECO_HELD_SCRIPTS),End,$(ECO_HELD_RESULT), \
+	  rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/7_4_splice.odb $(ECO_RESULTS)/7_4_held.txt && \
 	  openroad -python -exit -no_init $(TOP_ROOT)/scripts/eco_route_prep.py --start $(ECO_BASE)/6_final.odb \
 	    --eco $(ECO_RESULTS)/7_3_clock_scan.odb --out $(ECO_RESULTS)/7_4_prepared.odb --nets $(ECO_RESULTS)/7_4_route_nets.txt && \
 	  cp $(ECO_BASE)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc && \
@@ -150,6 +153,9 @@ eco-route: eco-clock-scan
 	    beside=$$(sed -n 's/^eco_route: held nets beside the changed wires: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
 	    spliced=$$(sed -n 's/^eco_route: spliced database //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
 	    violating=$$(sed -n 's/^eco_route: changed nets in the checked violations: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
+	    [ "$(ECO_ROUTE_METHOD)" != guided ] || [ -z "$$spliced" ] || { cp $$spliced $(ECO_RESULTS)/7_4_splice.odb && \
+	      cp $(ECO_RESULTS)/7_4_route_$$round/eco_route_regular.txt $(ECO_RESULTS)/7_4_splice_nets.txt && \
+	      echo "eco-route: round $$round spliced every changed net, with $$(grep -c . $(ECO_RESULTS)/7_4_splice_nets.txt) nets routed" && break; }; \
 	    [ -n "$$held$$stuck$$beside" ] || { echo "eco-route: round $$round failed with no held net to free"; exit 1; }; \
 	    [ -z "$$held" ] || printf '%s\n' $$held | tee -a $(ECO_RESULTS)/7_4_routed_nets.txt >> $(ECO_RESULTS)/7_4_round_nets.txt; \
 	    [ -z "$$stuck" ] || { printf '%s\n' $$stuck >> $(ECO_RESULTS)/7_4_round_nets.txt; \
@@ -164,10 +170,35 @@ eco-route: eco-clock-scan
 	      cp $$spliced $(ECO_RESULTS)/7_4_spliced_$$round.odb; echo $(ECO_RESULTS)/7_4_spliced_$$round.odb > $(ECO_RESULTS)/7_4_round_input.txt; }; \
 	  done && \
 	  grep '^eco_route: ' $(ECO_RESULTS)/7_4_route_*.log | tail -8 && \
-	  [ -f $(ECO_RESULTS)/5_2_route.odb ])
+	  { { [ -f $(ECO_RESULTS)/5_2_route.odb ] && echo clean > $(ECO_RESULTS)/7_4_held.txt; } || \
+	    { [ -f $(ECO_RESULTS)/7_4_splice.odb ] && echo splice > $(ECO_RESULTS)/7_4_held.txt; }; } && \
+	  [ -f $(ECO_HELD_RESULT) ])
+
+# The guided route: the held-net rounds up to the first that the router ends
+# clean. Where the check of its spliced wires passes, that is the route.
+# Otherwise the flow's detailed router draws the whole top again with every
+# rule between every pair of nets, along the release's global routes for the
+# unchanged nets and guides over the spliced wires for the changed ones.
+ifeq ($(ECO_ROUTE_METHOD),guided)
+ECO_GUIDED_RESULTS := $(TOP_WORK)/results/asap7/lin_top/eco_guided
+ECO_GUIDED_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco_guided
+
+eco-route: eco-route-held
+	$(call top_stage,eco-route,$(TOP_STAMPS)/eco-route-held $(TOP_SCRIPT_DIR)/eco_route_guides.tcl,End,$(ECO_RESULTS)/5_2_route.odb, \
+	  if [ "$$(cat $(ECO_RESULTS)/7_4_held.txt)" = clean ]; then \
+	    echo "eco-route: the held-net route passed its check"; \
+	  else \
+	    rm -rf $(ECO_GUIDED_RESULTS) && mkdir -p $(ECO_GUIDED_RESULTS) && \
+	    ECO_GUIDE_INPUT=$(ECO_RESULTS)/7_4_splice.odb ECO_GUIDE_NETS=$(ECO_RESULTS)/7_4_splice_nets.txt RESULTS_DIR=$(ECO_GUIDED_RESULTS) \
+	      openroad -no_init -no_splash -exit $(TOP_SCRIPT_DIR)/eco_route_guides.tcl && \
+	    cp $(ECO_BASE)/5_1_grt.sdc $(ECO_GUIDED_RESULTS)/5_1_grt.sdc && \
+	    $(ECO_GUIDED_ORFS) NUM_CORES=$(ECO_FULL_THREADS) do-5_2_route && \
+	    cp $(ECO_GUIDED_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_route.odb; \
+	  fi)
+endif
 
 else
-$(error ECO_ROUTE_METHOD must be held or full, not $(ECO_ROUTE_METHOD))
+$(error ECO_ROUTE_METHOD must be guided, held or full, not $(ECO_ROUTE_METHOD))
 endif
 
 # Vt swaps chosen on the extracted routes and made in a second session, as in
