@@ -155,7 +155,7 @@ $(ECO_HELD_STAGE): eco-clock-scan
 	    violating=$$(sed -n 's/^eco_route: changed nets in the checked violations: //p' $(ECO_RESULTS)/7_4_route_$$round.log); \
 	    [ "$(ECO_ROUTE_METHOD)" != guided ] || [ -z "$$spliced" ] || { cp $$spliced $(ECO_RESULTS)/7_4_splice.odb && \
 	      cp $(ECO_RESULTS)/7_4_route_$$round/eco_route_regular.txt $(ECO_RESULTS)/7_4_splice_nets.txt && \
-	      echo "eco-route: round $$round spliced every changed net, with $$(grep -c . $(ECO_RESULTS)/7_4_splice_nets.txt) nets routed" && break; }; \
+	      echo "eco-route: round $$round spliced every changed net with $$(grep -c . $(ECO_RESULTS)/7_4_splice_nets.txt) nets routed" && break; }; \
 	    [ -n "$$held$$stuck$$beside" ] || { echo "eco-route: round $$round failed with no held net to free"; exit 1; }; \
 	    [ -z "$$held" ] || printf '%s\n' $$held | tee -a $(ECO_RESULTS)/7_4_routed_nets.txt >> $(ECO_RESULTS)/7_4_round_nets.txt; \
 	    [ -z "$$stuck" ] || { printf '%s\n' $$stuck >> $(ECO_RESULTS)/7_4_round_nets.txt; \
