@@ -97,17 +97,20 @@ ECO_ROUTE_ITERATIONS ?= 30
 ECO_ROUTE_ROUNDS ?= 12
 
 # A run stopped after a round can go on from the next one, with the net lists
-# that the earlier rounds left, by setting ECO_ROUTE_FIRST. Every round reads
-# the same prepared database, so the result equals that of one whole run.
+# that the earlier rounds left, and the database that 7_4_round_input.txt
+# names, by setting ECO_ROUTE_FIRST.
 ECO_ROUTE_FIRST ?= 1
 
-# The fallback, as design review E8 gives it: a full detailed route from the
-# kept placement. Every signal and clock net loses its wires, and the flow's
-# own global and detailed routing steps route them again with the release's
-# settings, in a variant of its own. The release's repair after global routing
-# is left out, because it would size and add cells after placement; the top is
-# timed again in full by the swap stage and sign-off. ECO_ROUTE_METHOD chooses
-# the method that make runs; the record says which one made release 1.1.
+# The fallback that design review E8 first gave: a full route from the kept
+# placement. Every signal and clock net loses its wires, and the flow's own
+# global and detailed routing steps route them again with the release's
+# settings, in a variant of its own, without the release's repair after
+# global routing, which would size and add cells after placement. On try 6
+# its global router detoured port and clip nets through the congested output
+# region (setup -245.9 ps on global-route estimates), so the guided route
+# below replaced it; it stays for comparison (ECO_ROUTE_METHOD=full).
+# ECO_ROUTE_METHOD chooses the method that make runs: guided (the default),
+# held or full.
 ECO_ROUTE_METHOD ?= guided
 ECO_HELD_STAGE = $(if $(filter guided,$(ECO_ROUTE_METHOD)),eco-route-held,eco-route)
 ECO_HELD_RESULT = $(ECO_RESULTS)/$(if $(filter guided,$(ECO_ROUTE_METHOD)),7_4_held.txt,5_2_route.odb)

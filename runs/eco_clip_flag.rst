@@ -382,6 +382,63 @@ would start.
 Each round takes 9 to 13 minutes on 8 threads, most of it in the scratch
 session's detailed route.
 
+Try 6: the guided route
+-----------------------
+
+The stages from placement on ran again with the shared procedures: the
+placement and clock records came out byte for byte equal to try 5's, and
+the held-net route's first two rounds equalled try 5's too (6 violations and
+2 held nets freed, then a clean router and 179 violations in the check,
+82,823 DEF statements outside the changed nets unchanged).
+
+Three ways on from there were tried, each judged before the next:
+
+#. Held-net rounds from the spliced database, first with every routed net
+   kept regular from its wires: round 3 stopped in the router, since the
+   scratch session's global router had no net to route and the detailed
+   router no guide to load (``DRT-0626``). With only the changed nets of
+   the check's violations routed again (133 nets, then 157), the router
+   ended round 4 clean, and the check found 106 violations, 80 of them new
+   corner spacing between the 157 rerouted nets and held wires. The
+   scratch session's router applies no corner spacing against special
+   wires, so each round makes about as many as it mends, and the rounds
+   were stopped.
+#. The fallback of the review, a full route from the kept placement with
+   the flow's global and detailed routing steps and the release's settings
+   (``ECO_ROUTE_METHOD=full``): no overflow, and 0 violations after four
+   iterations in 32 min at 7 threads. But the global router resolved the
+   congestion of the output region by detours, and timing read::
+
+       ECO start: setup -148.6 ps, hold -47.5 ps, 18 slew violations   (Vt-swap session)
+       GRT setup -245.9 hold -70.4                                    (global-route estimates)
+
+   The net from ``wire18591`` to ``place11785`` on the path to
+   ``sample_out[72]`` grew from 75 to 246 um (its guides ran 75 um north),
+   ten unchanged nets grew by over 50 um, the new ``valid_seen`` path read
+   -245.9 ps, and the release's estimate on the same stage is +20.3 ps and
+   +20.0 ps. The global router's critical-nets setting at 0, 10 (the
+   default, the same routes) and 30% only moved the detours (-204.7,
+   -245.9 and -252.4 ps). After the Vt swaps the session still read -55.7
+   ps of setup and -41.0 ps of hold, so this route was not taken on.
+#. The held-net route's splice of round 2, all 1,677 changed nets routed
+   with every other wire as released, met timing in flat timing before any
+   Vt swap (netlist and SPEF written from the spliced database)::
+
+       SS  worst setup +2.7 ps  u_interp/gen_stage5[2].value[17] -> gen_tile[13] coef input
+       FF  worst hold  +3.0 ps  u_window/gen_stage[2]...value[26] -> ...value[52]/SI
+       flat_timing: PASS
+
+   So the held route's topology is right and only its detail breaks rules.
+   The guided route (``ECO_ROUTE_METHOD=guided``, now the default) keeps
+   it: ``scripts/eco_route_guides.tcl`` keeps the release's global routes
+   of the 27,353 unchanged nets, which the database holds as guides, draws
+   85,528 guides over the spliced wires of the 1,677 changed nets, removes
+   every wire, and the flow's detailed router draws the whole top again
+   along them with every rule between every pair of nets. On a trial copy
+   it started at 7,460 violations (the release's route: 7,357) and ended
+   with 0 after seven iterations, in 37 min at 7 threads beside another
+   run.
+
 Release 1.1 stays open. What it needs, in order:
 
 #. A route of the changed nets that ends clean under the router's own check

@@ -77,9 +77,11 @@ max = 507.303
 # port-tap buffers beside the drivers of release nets that reach output
 # ports, 81 buffers on new connections over 100 um and 92 hold buffers on new
 # data and scan inputs; 34 cells of the old cones removed; no existing cell
-# moved. The route is the fallback of design review E8, a full detailed route
-# from the kept placement, so every signal and clock net is rerouted: the
-# 29,034 of the ECO's database and the 34 nets of the old cones, which are gone.
+# moved. The route is the guided route of design review E8, in which the
+# detailed router draws the whole top again along the release's global
+# routes and the held-net route's splice, so every signal and clock net is
+# rerouted: the 29,034 of the ECO's database and the 34 nets of the old
+# cones, which are gone.
 [[goal]]
 figure = "cells_added"
 max = 726
