@@ -216,14 +216,19 @@ on the first form of the change.
        routing check found 80 spacing violations beside the new wires, 58 of
        them corner spacing on M3.
      - serious
-     - Open. After each round the spliced wires are checked by the router's
-       own checker with every net regular, and the held nets that meet a
-       changed net in a violation go into the next round. On the fourth
-       try's route the check found the 82 corner-spacing violations that
-       sign-off had found. On the fifth try the rounds did not converge,
-       since each one leaves new wires beside other held ones. The fallback
-       is a full detailed route from the kept placement, with the top timed
-       again in full.
+     - Closed by the guided route. After each round the spliced wires are
+       checked by the router's own checker with every net regular; on the
+       fourth try's route it found the 82 corner-spacing violations that
+       sign-off had found. Rounds that route the named nets again do not
+       converge, since each rerouted net meets other held wires (try 6: 157
+       nets rerouted, 80 new violations). A full route from the kept
+       placement detoured port and clip nets (-245.9 ps on global-route
+       estimates). The guided route keeps the held-net route's first clean
+       splice as topology: the release's global routes of the unchanged
+       nets and guides over the spliced wires of the changed ones, along
+       which the flow's detailed router draws the whole top again with
+       every net regular. On try 6: 0 violations, and sign-off ``routing``
+       and ``lvs`` passed.
      - sign-off ``routing``
    * - E9
      - The compares hang on the nets that run from the output registers to
@@ -243,9 +248,23 @@ on the first form of the change.
        later, and new flops 120 ps later at FF than the output registers
        that feed them.
      - serious
-     - Each new flop is placed beside the nearest free-running scan flop or
-       clock gate whose leaf it then joins, a leaf driven by an x4 cell or
+     - Each new flop is placed beside the nearest free-running scan flop
+       (on try 6 also a clock gate, see E11) whose leaf it then joins, a leaf driven by an x4 cell or
        stronger takes one new flop for every four sinks, up to three, and
        data and scan inputs of new flops get hold buffers to 30 ps on the
        estimates.
      - sign-off ``clocks`` and ``slack``, ``make clock-skew``
+   * - E11
+     - The new flops joined the net at a clock gate's clock input where
+       that gate was the nearest free-running sink. That net is balanced
+       for the gate and arrives a gate and a leaf buffer before the
+       registers behind it: on try 6, 17 of the 26 new flops sat on such
+       nets, the earliest 65 ps before the release's earliest top register,
+       and the core skew at SS came out at 140.5 ps against the 100 ps
+       target, with setup and hold met.
+     - serious
+     - Open. Each new flop now joins the leaf of a free-running scan flop
+       only. On placement estimates the earliest new flop moved from 574.2
+       to 647.0 ps with the latest top register at 704.7 ps, and every new
+       path kept +111.8 ps or more. Not yet routed and signed off.
+     - ``make clock-skew``

@@ -8,30 +8,53 @@ Release 1.1 is to add the sticky clip flag ``CLIP`` at ring address 0x0C,
 which firmware reads to mark an overrange sweep (:doc:`interface`). Release
 1.0 is with the chip team, so the change is a functional ECO on its routed
 top, with the tile and every existing cell of the top kept as released. It
-is not released: the route of its changed nets with every other wire held
-has not ended clean, and its sign-off has not been run on a routed database
-of this form. Use release 1.0, which has no ``CLIP`` register, until a
-release 1.1 section replaces this one.
+is not released: the ECO database of try 6 passes sign-off, but its core
+clock skew at SS is 140.5 ps against the 100 ps target (case E11 of
+:doc:`design_review`). Use release 1.0, which has no ``CLIP`` register,
+until this section says that release 1.1 is released.
 
-What stands, from ``runs/eco_clip_flag.rst``:
+``release/1.1`` holds the views of try 6 with their manifest, which the
+sign-off configuration ``signoff/lin_top_eco.toml`` compares under
+``[[rebuilt]]``. They are candidates, and the fix of case E11 will change the
+Liberty views and constraints of the top. The LEF equals release 1.0's, and
+the tile's views are unchanged.
 
-- The RTL, model and testbench changes are patches in ``eco/``, and make
+The request
+  A sticky flag that a valid output block with a sample at either rail of
+  the 14-bit output sets, read and cleared through the ring, as
+  :doc:`interface` and :doc:`integration` give it.
+
+The change
+  The RTL, model and testbench changes are patches in ``eco/``, and make
   rebuilds release 1.0 unchanged. Each word's rail compare is registered
   beside the output registers and the flag is set at the second ``clk`` edge
-  after a clipped block, because the flag formed in one cycle from all 16
-  words missed setup at SS by 83 ps after routing (case E6 of
-  :doc:`design_review`). The patched bench passes its 12 runs with 100% line
-  and branch coverage and 29 of 30 mutants caught, in CI too.
-- The ECO stages run from make on the rebuilt release database. On the
-  placement of try 5, 726 cells are added and 34 removed with every release
-  cell locked in place (sign-off's ``frozen`` check has not run on this
-  try), and placement estimates give setup of +77.7 ps or
-  more on every new path with the release's ports and worst paths within 3 ps
-  of their own estimates (cases E9 and E10).
-- The held-net route leaves corner spacing between new and held wires that
-  its scratch router does not see (case E8). A check of the spliced wires
-  now finds them, but the rounds that route the named held nets again had
-  not converged on try 5.
+  after a clipped block (case E6). ``mk/eco.mk`` synthesizes the patched RTL,
+  copies the changed cones into the release's routed database, places 326
+  new cells with 227 port-tap buffers and 81 buffers on long connections,
+  joins the 26 new flops to existing clock leaves and scan chains with 92
+  hold buffers, routes (the guided route of case E8), swaps Vt on 41 cells,
+  fills and writes the GDS.
+
+Figures of try 6, before and after (``runs/eco_clip_flag.rst``)
+  ============================  ======================  ======================
+  Figure                        Release 1.0             ECO, try 6
+  ============================  ======================  ======================
+  Sign-off                      SIGNOFF PASS            SIGNOFF PASS
+  Setup at SS, hold at FF       +12.74 ps, +3.54 ps     +13.08 ps, +4.63 ps
+  Flat timing                   PASS                    PASS
+  Core skew, SS and FF          74.5 ps, 49.2 ps        140.5 ps, 87.6 ps
+  Power at TT                   140.146 mW              140.324 mW
+  Static IR drop                1.243%                  1.247%
+  Wire                          518,215 um              536,150 um
+  Cells added, removed, moved   none                    726, 34, 0
+  ============================  ======================  ======================
+
+What was run and what was not
+  On try 6: the whole sign-off with ``--record``, ``make eco-checks`` (all
+  but ``clock-skew`` passed), the hand-off views and their check, and the
+  patched bench, coverage and mutants, which sign-off ran. Not run yet:
+  ``make signoff`` in one go from a clean checkout with the ECO, and any
+  stage on the fix of case E11, which has placement estimates only.
 
 Release 1.0
 -----------

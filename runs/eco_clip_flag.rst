@@ -15,9 +15,9 @@ on this machine, and the top's figures came out equal to release 1.0's
 (setup +12.74 ps, hold +3.54 ps, 140.146 mW, 518,215 um of wire, flat timing
 PASS, skew 74.5 and 49.2 ps). The ECO ran on that build.
 
-The ECO took three tries, each a full run of the stages from placement
-onwards. The first two were stopped by the checks below, and the fixes went
-into the stage scripts.
+The ECO has taken six tries, each a run of the stages from placement
+onwards. Each was stopped by the checks below, and the fixes went into the
+stage scripts. Try 6 passed sign-off and missed the core skew target.
 
 Try 1: a scan link missed hold
 ------------------------------
@@ -439,17 +439,127 @@ Three ways on from there were tried, each judged before the next:
    with 0 after seven iterations, in 37 min at 7 threads beside another
    run.
 
+``make eco-route`` then ran the guided route in full from commit aca4ab8
+(with its recipe fix df1b097; the stage scripts of try 6 are those of commit aae4b0f): the held-net rounds 1 and 2 in 22 min, and
+the detailed route along the guides in 34 min at 7 threads, 0 violations
+after seven iterations, with the same database as the trial (its checksum
+``8b594f4979d5d289db2e`` in both logs). The Vt-swap session read setup
+-28.4 ps and hold +1.1 ps, and ended at +13.1 ps with 41 swaps to LVT (3 for
+setup, 38 on the paths into the tiles); fill, GDS and the views of release
+1.1 followed (``make eco-handoff-views``, ``make eco-release``).
+
+Sign-off of try 6
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lin_top_eco.toml -j 6 --out
+build/signoff/lin_top_eco.full --record`` on this database gave SIGNOFF PASS
+in 25 min: 31 checks passed, antenna not applicable (the kit has no antenna
+rules), no ``[[fault]]`` listed, and ``record`` wrote its 17 figures to
+``runs/signoff.csv``. Excerpts::
+
+    PASS  frozen       7 of 7 items passed, 80 s
+            note: placement: frozen.except allows 34 changes
+            note: clock_tree: frozen.except allows 26 changes
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  electrical   13 of 13 items passed, 108 s
+    PASS  slack        42 of 42 items passed, 108 s
+    PASS  clocks       16 of 16 items passed, 192 s
+    PASS  lvs          7 of 7 items passed, 286 s
+    PASS  routing      6 of 6 items passed, 653 s
+    PASS  mutants      2 of 2 items passed, 1077 s
+            note: survivor 107 (control): .../eco/src/rtl/lin_ring.sv:204: u_ring.clear_failed stuck at 0
+    SIGNOFF PASS lin_top_eco: 31 passed; not applicable: antenna, faults, record
+
+The project's checks on the ECO database (``make eco-checks``, run as its
+first four and its last two steps, since the last two read the sign-off
+run): ``reset-check-gate`` passed its three cases with the patched bench,
+``flat-timing`` passed, ``scan-shift`` flushed every chain, ``check-targets``
+passed its four items, ``power-corners`` wrote its table, and
+``clock-skew`` failed at SS::
+
+    Core skew over 20426 registers: 140.5 ps (limit 100.0 ps)     SS
+    Core skew over 20426 registers: 87.6 ps (limit 100.0 ps)      FF
+    top           2538    381.6    472.7    489.5                 (registers, min, mean, max at SS)
+
+``make eco-handoff`` and ``make eco-handoff-check`` passed (17 items). The
+LEF of release 1.1 is byte for byte that of release 1.0, and ``make
+eco-release`` found the six views of the tile unchanged (``git diff`` of
+``release/lin_tile`` empty). The top's Liberty views differ in their timing
+tables and its stand-alone SDCs in eight lines each (the mean clock arrival
+and the register that the budgets refer to).
+
+The skew miss (case E11 of the design review): the clock and scan stage had
+joined 17 of the 26 new flops to the net at a clock gate's clock input, the
+nearest free-running clock of the output and interpolation registers. That
+net is balanced for the gate, a gate and a leaf buffer earlier than the
+registers behind it, so the earliest new flop sees the clock 65 ps before
+the release's earliest top register (381.6 against 446.9 ps at SS). Setup
+and hold still pass everywhere, but the core skew is a target of the
+specification. Since the swaps are the only change after the route, the fix
+goes into the placement and clock stages, and try 6 is not released.
+
+Figures of try 6
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (rebuilt)
+     - ECO, try 6
+   * - Cells added, removed, moved, resized (sign-off ``frozen``)
+     - none
+     - 726, 34, 0, 41
+   * - Nets rerouted (sign-off ``frozen``)
+     - none
+     - 14,269
+   * - Detailed-route violations, DRC violations
+     - 0, 0
+     - 0, 0
+   * - Setup at SS, hold at FF, sign-off
+     - +12.74 ps, +3.54 ps
+     - +13.08 ps, +4.63 ps
+   * - Flat timing, setup at SS and hold at FF
+     - PASS, +11.2 ps, +3.5 ps
+     - PASS, +11.2 ps, +4.6 ps
+   * - Core skew across the hierarchy, SS and FF
+     - 74.5 ps, 49.2 ps
+     - 140.5 ps (over the 100 ps limit), 87.6 ps
+   * - Power at TT, sustained workload
+     - 140.146 mW
+     - 140.324 mW
+   * - Static IR drop, VDD
+     - 1.243%
+     - 1.247%
+   * - Wire
+     - 518,215 um
+     - 536,150 um
+
+The power of the new cells' nets in the flow's own sessions (the Vt-swap
+session, the final report and ``power-corners``) lacks their parasitics:
+those sessions read the SPEF into a hierarchical netlist, where the new
+cells, which sit in the top module under names such as
+``u_clip/at_rail_seen[5]$_DFF_P_``, are not found (STA-1648). Sign-off and
+flat timing read flat netlists and find them.
+
+The picture shows the new cells of the placement stage (red) and the nets
+that reach them (blue) on the routed ECO of try 6 (``make eco-pictures``).
+The 92 hold buffers sit on their flops and are not marked.
+
+.. image:: pictures/lin_top_eco_region.png
+
 Release 1.1 stays open. What it needs, in order:
 
-#. A route of the changed nets that ends clean under the router's own check
-   (case E8). If the held-net rounds can't converge, the fallback is
-   a full detailed route from the kept placement, with the top timed again in
-   full and this record saying so. The stages from placement on run again
-   first, since their scripts changed after try 5 (shared procedures, which
-   gave the same placement and clock records on a copy).
-#. The Vt swaps, fill and GDS of the routed database, then the views of
-   release 1.1 committed, a whole sign-off run with ``--record``, the
-   project's checks on the ECO database, and ``make signoff`` in one go.
+#. Case E11: each new flop joins the leaf of a free-running scan flop, never
+   a clock gate's input net. On placement estimates (5% derates, clock
+   propagated) this put the earliest new flop at 647.0 ps against 574.2 ps
+   on try 6's placement, with the latest top register at 704.7 ps in both,
+   and every new path at +111.8 ps or better (try 6: +77.7 ps). The
+   placement stage then adds 646 cells (93 crossing buffers) and the clock
+   stage 57 hold buffers, 703 cells in all.
+#. Try 7: the stages from placement on, the guided route, sign-off with
+   ``--record``, ``make eco-checks``, the views of release 1.1 and its
+   manifest again, and ``make signoff`` in one go, recorded.
 
-The stages up to the placement of try 5, the frozen check and LVS of try 4
-and the patched bench stand.
+The patched bench, the stages up to the netlist, the guided route and the
+sign-off configuration stand.

@@ -2,8 +2,9 @@
 
 Release 1.0, commit 623c079, signed off at both levels ([release notes](doc/release_notes.rst)).
 Release 1.1, which adds a clip flag to the register ring as an ECO on the
-routed top, is not signed off yet: the route of its changed nets with every
-other wire held has not yet ended clean ([ECO record](runs/eco_clip_flag.rst)).
+routed top, is not released: its database of try 6 (stage scripts of commit
+aae4b0f) gives SIGNOFF PASS on `signoff/lin_top_eco.toml`, but its core clock
+skew at SS is 140.5 ps against the 100 ps target ([ECO record](runs/eco_clip_flag.rst)).
 
 Kasolite-LIN is the frequency-dependent Volterra linearizer of one input channel
 of an 18 GS/s instrument digitizer. In every cycle of its 1.125 GHz clock it
@@ -31,19 +32,27 @@ on the routed top of release 1.0: the RTL, model and testbench changes are
 patches in `eco/`, and `mk/eco.mk` synthesizes the patched RTL, copies the
 changed cones into the release database, places the new cells with every
 existing cell kept in place, joins the new flops to existing clock leaves and
-scan chains, routes the changed nets with every other wire held, swaps Vt,
-fills and writes the GDS. Each word's rail compare is registered beside the
-output registers and the flag is formed a cycle later, because a flag formed
-from all 16 words in one cycle missed setup at SS by 83 ps after routing
-(case E6 of the [design review](doc/design_review.rst)). The patched bench
-passes all 12 runs, with 100% line and branch coverage and 29 of 30 mutants
-caught (`make eco-verify`). On placement estimates the ECO of that RTL meets
-setup with +77.7 ps on every new path and leaves the release's ports and
-worst paths within 3 ps of their own estimates. Its route has not ended
-clean: the router in the held-net session does not apply corner spacing
-against held wires (case E8), and the rounds that repair this had not
-converged when try 5 was stopped. Release 1.1 stays open, and the
-[ECO record](runs/eco_clip_flag.rst) gives the tries and the remaining work.
+scan chains, routes, swaps Vt, fills and writes the GDS. The route is the
+guided route of case E8 of the [design review](doc/design_review.rst): the
+held-net route's first clean splice gives the changed nets' topology, and the
+flow's detailed router draws the whole top along it and the release's global
+routes of the unchanged nets, with every rule between every pair of nets.
+
+On try 6, `signoff run signoff/lin_top_eco.toml --record` (run
+`lin_top_eco.full`) gave SIGNOFF PASS: setup +13.08 ps, hold +4.63 ps,
+140.324 mW, IR drop 1.247%, 536,150 um of wire, 726 cells added, 34 removed
+and none moved, and routing, LVS and DRC clean. `make eco-checks` passed
+flat timing, scan shift, the four-state reset check on the netlist, the
+targets and the power corners, and failed `clock-skew`: 140.5 ps at SS and
+87.6 ps at FF, because 17 new flops joined the nets at clock gates' inputs,
+which arrive 65 ps before the registers (case E11). The fix joins new
+flops to register leaves only; on placement estimates it moved the earliest
+new flop's clock from 574.2 to 647.0 ps against 704.7 ps for the latest top
+register. It has not been routed or signed off, so release 1.1 stays open,
+and `release/1.1` holds try 6's views as candidates. In that run the patched
+bench passed its 16 items with 100% line and branch coverage, and 30 of 30 mutants caught (3 more proved equivalent) and 19 of 20 control
+mutants (sign-off `mutants` on run `lin_top_eco.full`; the survivor is
+`u_ring.clear_failed` stuck at 0).
 
 The RTL of both levels is frozen at commit 38f0c34, and so are the outlines
 that the tile's starting utilization of 58% gives: the tile is 52.127 x 89.602
@@ -61,7 +70,8 @@ every tile's netlist and parasitics, gives the figures that include the
 inside of the tiles.
 
 `make signoff` now also builds and signs off the ECO of release 1.1, and
-fails at those steps until case E6 is closed. Its release 1.0 steps ran from
+fails at its `clock-skew` step until case E11 is closed; it has not yet run
+in one go with the ECO. Its release 1.0 steps ran from
 a clean clone of commit b2e4539 on 2026-12-23: every step passed in 1 h 57 min
 at 8 threads with the figures below. `make signoff`, which rebuilds all of
 this from a clean checkout in one go, also ran on commit 80a7b98, whose flow, scripts, constraints and RTL are the
