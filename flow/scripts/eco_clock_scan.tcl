@@ -19,15 +19,15 @@ foreach name $added {
 }
 set roots [dict create core [[$block findBTerm clk] getNet] ring [[$block findBTerm ring_clk] getNet]]
 
-# Join each new flop to the leaf of the nearest free-running scan flop or
-# clock gate of its domain, beside which the placement stage put it, so that
+# Join each new flop to the leaf of the nearest free-running scan flop of
+# its domain, beside which the placement stage put it, so that
 # the tree gets no new branch
 set record [open $::env(RESULTS_DIR)/7_3_clock_scan.txt w]
 set joined [dict create]
 dict for {domain flops} $new_flops {
   set sinks [clock_sinks $block [dict get $roots $domain] $flops]
   if {![llength $sinks]} {
-    utl::error FLW 1001 "ECO: no free-running register or clock gate on the $domain clock"
+    utl::error FLW 1001 "ECO: no free-running register on the $domain clock"
   }
   foreach flop $flops {
     lassign [nearest_sink $sinks {*}[centre $flop] $joined] neighbour clock

@@ -249,8 +249,8 @@ proc pull {new_cells position_name fixed} {
 }
 pull $new_cells position $fixed
 
-# Move each new flop beside the nearest free-running scan flop or clock gate
-# of its domain, whose leaf will clock it. A flop far from its leaf lengthens
+# Move each new flop beside the nearest free-running scan flop of its
+# domain, whose leaf will clock it. A flop far from its leaf lengthens
 # the leaf's wire, which made the leaf's registers up to 48 ps later in
 # placement estimates. Its data connections are buffered below where long.
 set roots [dict create core [[$block findBTerm clk] getNet] ring [[$block findBTerm ring_clk] getNet]]

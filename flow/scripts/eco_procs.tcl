@@ -35,15 +35,18 @@ proc clock_root {net} {
   return $root
 }
 
-# List the scan flops and clock gates on the free-running clock of a root,
-# each with its leaf net, centre and the number of new flops that its leaf
-# may take: one for every four sinks, from one up to three. Leaves driven by
-# a cell weaker than x4 are left out, because an added pin moves a weak
-# driver's arrival the most.
+# List the scan flops on the free-running clock of a root, each with its
+# leaf net, centre and the number of new flops that its leaf may take: one
+# for every four sinks, from one up to three. Leaves driven by a cell weaker
+# than x4 are left out, because an added pin moves a weak driver's arrival
+# the most. Clock gates are left out too: the net at a gate's clock input is
+# balanced for the gate, a gate and a leaf buffer earlier than the registers
+# behind it, and try 6 put 17 of the 26 new flops on such nets, which made the core
+# skew at SS 140.5 ps against the 100 ps limit.
 proc clock_sinks {block root skip} {
   set sinks {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] || [lsearch -exact $skip $inst] >= 0} continue
+    if {![regexp {^SDFH} [[$inst getMaster] getName]] || [lsearch -exact $skip $inst] >= 0} continue
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL" || [clock_root $clock] ne $root} continue
     set count 0
