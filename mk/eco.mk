@@ -205,11 +205,12 @@ $(error ECO_ROUTE_METHOD must be guided, held or full, not $(ECO_ROUTE_METHOD))
 endif
 
 # Vt swaps chosen on the extracted routes and made in a second session, as in
-# the release, whose apply script reads escaped names here
+# the release, whose apply script reads escaped names here. The choice session
+# adds the scopes of the new cells' names, so that it times the new nets too.
 eco-swap: eco-route
-	$(call top_stage,eco-swap,$(TOP_STAMPS)/eco-route $(TOP_SCRIPT_DIR)/top_eco.tcl $(TOP_SCRIPT_DIR)/eco_swap_apply.tcl,End,$(ECO_RESULTS)/5_3_eco.odb, \
+	$(call top_stage,eco-swap,$(TOP_STAMPS)/eco-route $(TOP_SCRIPT_DIR)/top_eco.tcl $(TOP_SCRIPT_DIR)/eco_swap_choose.tcl $(TOP_SCRIPT_DIR)/eco_scopes.tcl $(TOP_SCRIPT_DIR)/eco_swap_apply.tcl,End,$(ECO_RESULTS)/5_3_eco.odb, \
 	  rm -f $(ECO_RESULTS)/5_3_eco_swaps.txt && \
-	  timeout 1800 env $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=5_3_eco && \
+	  timeout 1800 env $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_swap_choose.tcl RUN_LOG_NAME_STEM=5_3_eco && \
 	  timeout 600 env $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_apply)
 
 # Fill, final report, GDS and a picture, as in the release
