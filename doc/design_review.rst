@@ -131,7 +131,8 @@ Release 1.1: clip flag
 
 The clip flag was reviewed as a functional ECO on the routed top of release
 1.0 before the change was made. Each case below was shown on that layout or
-on the first form of the change.
+on the first form of the change: E1 to E5 by that review, and E6 to E12 by
+the ECO's own tries, as the ECO record gives them (``runs/eco_clip_flag.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +264,25 @@ on the first form of the change.
        and the core skew at SS came out at 140.5 ps against the 100 ps
        target, with setup and hold met.
      - serious
-     - Open. Each new flop now joins the leaf of a free-running scan flop
-       only. On placement estimates the earliest new flop moved from 574.2
-       to 647.0 ps with the latest top register at 704.7 ps, and every new
-       path kept +111.8 ps or more. Not yet routed and signed off.
-     - ``make clock-skew``
+     - Closed. Each new flop joins the leaf of a free-running scan flop
+       only (commit 3b5a40e). On try 7 and try 8 the earliest top register
+       is at 450.3 ps at SS, and the core skew is 71.7 ps at SS and 47.5 ps
+       at FF.
+     - ``make clock-skew`` on the ECO database
+   * - E12
+     - The Vt-swap choice session reads the release's database, which holds
+       the synthesized module hierarchy, and read_spef finds an instance by
+       walking it. The ECO's cells whose name scopes are no module instance
+       there (``u_clip``, the ring's new synchronizers) were not found
+       (STA-1648), so their nets were timed without wire. On try 7 the
+       session saw no slew miss, and sign-off found ``u_clip/eco__371_/A2``
+       at 0.3296 ns against 0.32 ns.
+     - serious
+     - Closed. The choice session adds the missing scopes as empty module
+       instances before extraction and then chooses as before; the apply
+       session, which writes the database, adds none (commit 42c8100). On
+       try 8 the session found every cell, swapped the slew miss's driver
+       to LVT and read hold as flat timing does (+6.2 ps). The flow's final
+       report and ``make power-corners`` still read the SPEF without the
+       scopes; sign-off and flat timing read flat netlists.
+     - sign-off ``electrical`` on try 8

@@ -435,8 +435,8 @@ Clip flag
 ~~~~~~~~~
 
 Release 1.1 adds ``CLIP`` so that your firmware can flag an overrange sweep.
-Release 1.1 is not released yet (see :doc:`release_notes`), and the block of
-release 1.0 answers an access to 0x0C with ``ring_err``.
+Use the views of ``release/1.1`` for it (see :doc:`release_notes`); the block
+of release 1.0 answers an access to 0x0C with ``ring_err``.
 The flag is set by any valid output block with a sample at 8191 or -8192, and
 stays set until you clear it or the core is reset. A result that lands
 exactly on a rail without saturating sets it too.
@@ -571,8 +571,10 @@ Sign-off leaves nothing open at either level, and ``signoff/pending`` is
 empty. Flat timing meets setup at SS and hold at FF at every tile (worst
 +11.2 ps setup inside the tiles, +14.7 ps on a tile input, +3.5 ps hold), and
 the core skew across the hierarchy is 74.5 ps at SS and 49.2 ps at FF, within
-its 100 ps (``make flat-timing``, ``make clock-skew``). The items below are
-limits of the hand-off rather than misses.
+its 100 ps (``make flat-timing``, ``make clock-skew``). On the ECO database
+of release 1.1, flat timing meets them too (+11.2 ps setup, +6.2 ps hold),
+and the core skew is 71.7 ps at SS and 47.5 ps at FF (``make eco-checks``).
+The items below are limits of the hand-off rather than misses.
 
 .. list-table::
    :header-rows: 1
@@ -588,8 +590,8 @@ limits of the hand-off rather than misses.
        the tiles' views. The top keeps 45 ps of setup margin on the paths into
        the tiles for it. Time a changed top flat.
    * - Late changes
-     - The layout holds no spare cells, so release 1.0 can't take a
-       metal-only change. A late functional change costs a placement ECO, in
+     - The layout holds no spare cells, so neither release 1.0 nor release
+       1.1 can take a metal-only change. A late functional change costs a placement ECO, in
        which new cells are placed in free sites beside the logic they serve
        and their nets are routed again.
    * - Rebuild in one go

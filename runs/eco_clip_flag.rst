@@ -15,9 +15,12 @@ on this machine, and the top's figures came out equal to release 1.0's
 (setup +12.74 ps, hold +3.54 ps, 140.146 mW, 518,215 um of wire, flat timing
 PASS, skew 74.5 and 49.2 ps). The ECO ran on that build.
 
-The ECO has taken six tries, each a run of the stages from placement
-onwards. Each was stopped by the checks below, and the fixes went into the
-stage scripts. Try 6 passed sign-off and missed the core skew target.
+The ECO has taken eight tries, each a run of the stages from placement
+onwards (try 8 from the Vt swaps on). Each was stopped by the checks below,
+and the fixes went into the stage scripts. Try 6 passed sign-off and missed
+the core skew target; try 7 met it and missed one slew limit in sign-off;
+try 8 passed sign-off and every check of the project, and is release 1.1
+(`Try 8: the swaps chosen on every net`_).
 
 Try 1: a scan link missed hold
 ------------------------------
@@ -542,24 +545,190 @@ cells, which sit in the top module under names such as
 ``u_clip/at_rail_seen[5]$_DFF_P_``, are not found (STA-1648). Sign-off and
 flat timing read flat netlists and find them.
 
-The picture shows the new cells of the placement stage (red) and the nets
-that reach them (blue) on the routed ECO of try 6 (``make eco-pictures``).
-The 92 hold buffers sit on their flops and are not marked.
+Try 6's picture of its new cells and nets was committed with its record
+(commit 7d253a7); ``runs/pictures`` now holds try 8's, below.
+
+Try 7: new flops on register leaves
+-----------------------------------
+
+The stages from placement on ran with the fix of case E11 (commit 3b5a40e),
+by ``make eco-handoff-views`` in 54 min at the pinned thread counts:
+
+- Placement added the 646 cells of the estimate (93 of them crossing
+  buffers). The clock and scan stage joined each of the 26 new flops to the
+  leaf of a free-running scan flop (the ``..._regs`` leaves of the clock
+  taps, and ``clknet_leaf_*_ring_clk`` in the ring), put 57 hold buffers on
+  new data and scan inputs, and 2 buffers on each of two scan links longer
+  than 100 um.
+- The held-net rounds ran as in try 6: round 1 ended with 6 violations and
+  freed 2 held nets, round 2 ended clean in the router, and its check found
+  418 markers, 183 of them between a changed net and another, so round 2's
+  splice of the 1,614 changed nets went on to the guided route (18 min).
+- ``scripts/eco_route_guides.tcl`` drew 88,900 guides over the changed nets'
+  wires and kept the release's guides of 27,397 nets. The detailed router
+  went from 7,213 violations to 0 in seven iterations, in 27 min 45 s at 7
+  threads (database checksum ``4382a56b14b6e80749d7``, equal in a second
+  build from a clean clone of the same commit).
+- The Vt-swap session read setup -24.7 ps, hold +2.1 ps and no slew miss,
+  and made 31 swaps to LVT (3 for setup, 28 on paths into the tiles), which
+  ended at +13.5 ps.
+
+``signoff run signoff/lin_top_eco.toml --record`` gave SIGNOFF FAIL on one
+pin; the other 30 checks passed::
+
+    FAIL  electrical   11 of 13 items passed, 152 s
+            fail slew/func/SS: 1 pins over; worst u_clip/eco__371_/A2 0.3296 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst u_clip/eco__371_/A2 0.3296 ns (at most 0.32)
+
+``make clock-skew`` on this database passed: 71.7 ps at SS and 47.5 ps at
+FF, with the earliest top register at 450.3 ps (try 6: 381.6 ps). Flat
+timing, the four-state reset check on the netlist and the scan flush passed
+too.
+
+The slew miss is on ``u_clip/_179_``, from ``u_clip/eco__366_`` (NOR2x2,
+RVT) in the output column to ``u_clip/eco__371_`` 74 um away, under the 100
+um at which the placement stage buffers a new net. The swap session had not
+seen it: its database holds the release's module hierarchy, and read_spef
+walks that hierarchy to find an instance from its SPEF name. The ECO's cells
+sit in the top module under names such as ``u_clip/eco__371_`` and
+``u_ring/u_clip_sync/first_stage$_DFF_P_``, and the scopes ``u_clip``,
+``u_clip/u_request_sync``, ``u_ring/u_clip_sync`` and
+``u_ring/u_clear_acknowledge_sync`` are no module instances there, so the
+session found none of those cells (1,001 STA-1648 warnings) and timed their
+nets without wire. New cells under the release's scopes, such as
+``u_ring/eco__4314_``, were found. This is the weakness that the try 6 record
+gives for the flow's sessions; it cost a sign-off item once the route left
+a slew within 10 ps of its limit.
+
+Try 8: the swaps chosen on every net
+------------------------------------
+
+The choice session of the Vt swaps is now ``flow/scripts/eco_swap_choose.tcl``
+(commit 42c8100): it loads the routed database, adds the four missing
+scopes as empty module instances (``flow/scripts/eco_scopes.tcl``), and then
+runs ``top_eco.tcl`` unchanged, which writes only the swap list. The apply
+session, which writes the database, adds no scope. Only the stages from
+``eco-swap`` on ran again, on try 7's route::
+
+    [INFO FLW-1013] ECO: 4 scopes added for the new cells' names
+    [INFO FLW-0972] ECO start: setup -24.7 ps, hold 6.2 ps, 1 slew violations
+    [INFO FLW-0977] ECO: 3 cells to LVT for setup, 28 for the tile inputs, 0 to RVT for hold, 1 to LVT for slew
+    [INFO FLW-0972] ECO end: setup 13.5 ps, hold 6.2 ps, 0 slew violations
+
+No STA-1648 warning is left in the session, and its hold figure now equals
+flat timing's (+6.2 ps at FF). The slew swap is ``u_clip/eco__366_`` to
+NOR2x2 LVT, which shares the RVT cell's footprint and pins, so every wire
+stays.
+
+Sign-off of try 8
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/lin_top_eco.toml -j 6 --out
+build/signoff/lin_top_eco.full --record`` gave SIGNOFF PASS in 34 min 38 s:
+31 checks passed, antenna not applicable (the kit has no antenna rules), no
+``[[fault]]`` listed, and ``record`` wrote its 17 figures to
+``runs/signoff.csv``. Excerpts::
+
+    PASS  frozen       7 of 7 items passed, 94 s
+            note: placement: frozen.except allows 34 changes
+            note: clock_tree: frozen.except allows 26 changes
+    PASS  electrical   13 of 13 items passed, 314 s
+            (slew/func/SS: 0 pins over; worst u_clip/eco__303_/A2 0.3129 ns (at most 0.32))
+    PASS  slack        42 of 42 items passed, 314 s
+    PASS  lvs          7 of 7 items passed, 339 s
+    PASS  clocks       16 of 16 items passed, 606 s
+    PASS  routing      6 of 6 items passed, 837 s
+    PASS  mutants      2 of 2 items passed, 1345 s
+            note: survivor 1 (all): .../eco/src/rtl/lin_interp.sv:45: bit 0 of a constant inverted in 'a ^ b', in the logic of u_interp.gen_coef[14].first
+            note: survivor 107 (control): .../eco/src/rtl/lin_ring.sv:204: u_ring.clear_failed stuck at 0
+    PASS  drc          3 of 3 items passed, 2067 s
+    PASS  goals        11 of 11 items passed, 0 s
+            (cells_added 707 (at most 726), cells_removed 34, cells_moved 0, nets_rerouted 14123 (at most 29068))
+    SIGNOFF PASS lin_top_eco: 31 passed; not applicable: antenna, faults, record
+
+The lines in brackets are item texts from the run's ``report.json``. The
+worst slew at SS is 7 ps inside its limit, on another new net of the output
+column. Mutants: 29 of 30 caught with 2 more proved equivalent, and 19 of 20
+control mutants. Mutant 1, the interpolator's bit 0 that the rounding shift
+drops, survives; try 6's run counted it among the equivalent ones (30 of 30
+and 3 equivalent), and the README gives why no input can show it.
+
+The project's checks on this database, run as ``make eco-checks`` does
+(its first four steps, then ``check-targets`` and ``power-corners``, which
+read the sign-off run), all passed::
+
+    reset-check-gate  power_up, core_reset, ring_reset: every sample known
+    flat-timing       SS PASS, worst setup +11.2 ps (tile 6 FIR input); FF PASS, worst hold +6.2 ps
+    clock-skew        Core skew over 20426 registers: 71.7 ps (limit 100.0 ps) at SS, 47.5 ps at FF
+    scan-shift        21 passed, 0 failed
+    check-targets     slvt, utilization, channels, latency: PASS (top 0 SLVT of 28,280 cells)
+    power-corners     lin_top 119.704 / 140.338 / 177.447 mW at SS / TT / FF
+
+``make eco-handoff`` and ``make eco-handoff-check`` passed (HANDOFF CHECK
+PASS), and ``make eco-release`` wrote ``release/1.1`` with its manifest and
+found the tile's six views unchanged. ``cmp`` finds the LEF of release 1.1
+equal to release 1.0's.
+
+The ``power-corners`` table comes from the flow's own power session, which
+still reads the SPEF without the added scopes, as the final report does, so
+its top figures leave out the new nets' wire (sign-off, which reads a flat
+netlist, gives 140.339 mW at TT).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (rebuilt)
+     - ECO, try 6
+     - ECO, try 8 (release 1.1)
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Cells added, removed, moved, resized (sign-off ``frozen``)
+     - none
+     - 726, 34, 0, 41
+     - 707, 34, 0, 31
+   * - Nets rerouted (sign-off ``frozen``)
+     - none
+     - 14,269
+     - 14,123
+   * - Detailed-route violations, DRC violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Setup at SS, hold at FF, sign-off
+     - +12.74 ps, +3.54 ps
+     - +13.08 ps, +4.63 ps
+     - +15.15 ps, +6.16 ps
+   * - Flat timing, setup at SS and hold at FF
+     - PASS, +11.2 ps, +3.5 ps
+     - PASS, +11.2 ps, +4.6 ps
+     - PASS, +11.2 ps, +6.2 ps
+   * - Core skew across the hierarchy, SS and FF
+     - 74.5 ps, 49.2 ps
+     - 140.5 ps (over the 100 ps limit), 87.6 ps
+     - 71.7 ps, 47.5 ps
+   * - Power at TT, sustained workload
+     - 140.146 mW
+     - 140.324 mW
+     - 140.339 mW
+   * - Static IR drop, VDD
+     - 1.243%
+     - 1.247%
+     - 1.245%
+   * - Wire
+     - 518,215 um
+     - 536,150 um
+     - 539,377 um
+
+The picture shows the new cells of the placement stage (red) and the 1,000
+nets that reach them (blue) on the routed ECO of try 8 (``make
+eco-pictures``). The 57 hold buffers and the 4 scan link buffers of the
+clock stage sit beside their flops and are not marked.
 
 .. image:: pictures/lin_top_eco_region.png
 
-Release 1.1 stays open. What it needs, in order:
-
-#. Case E11: each new flop joins the leaf of a free-running scan flop, never
-   a clock gate's input net. On placement estimates (5% derates, clock
-   propagated) this put the earliest new flop at 647.0 ps against 574.2 ps
-   on try 6's placement, with the latest top register at 704.7 ps in both,
-   and every new path at +111.8 ps or better (try 6: +77.7 ps). The
-   placement stage then adds 646 cells (93 crossing buffers) and the clock
-   stage 57 hold buffers, 703 cells in all.
-#. Try 7: the stages from placement on, the guided route, sign-off with
-   ``--record``, ``make eco-checks``, the views of release 1.1 and its
-   manifest again, and ``make signoff`` in one go, recorded.
-
-The patched bench, the stages up to the netlist, the guided route and the
-sign-off configuration stand.

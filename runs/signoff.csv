@@ -36,16 +36,16 @@ lin_top_eco,bench_blocks_per_cycle,1
 lin_top_eco,bench_tune_latency_cycles,6
 lin_top_eco,bench_workload_end_ns,6487
 lin_top_eco,bench_workload_start_ns,3731.1
-lin_top_eco,cell_area_um2,3900.49
+lin_top_eco,cell_area_um2,3901.11
 lin_top_eco,core_area_um2,131443
 lin_top_eco,die_area_um2,133165
 lin_top_eco,excepted_endpoints,2728
 lin_top_eco,exceptions,18
-lin_top_eco,hold_slack_ns,0.004628
+lin_top_eco,hold_slack_ns,0.006159
 lin_top_eco,max_delays_ns,10.889
 lin_top_eco,period_ns,0.889
-lin_top_eco,power_mw,140.324
-lin_top_eco,setup_slack_ns,0.013076
+lin_top_eco,power_mw,140.339
+lin_top_eco,setup_slack_ns,0.015146
 lin_top_eco,synth_cells,17322
 lin_top_eco,timed_endpoints,21480
-lin_top_eco,wire_length_um,536150
+lin_top_eco,wire_length_um,539377

@@ -5,8 +5,8 @@
 # Port budgets count from the mean clock arrival at the registers. Each budget
 # refers to the clock pin of the register nearest that mean at every corner.
 # Mean clock arrival at the registers, ps:
-#   clk slow 472.5  fast 306.4  typical 366.4  reference u_window/gen_stage[0].gen_group[2].value[9]$_DFF_P_/CLK
-#   ring_clk slow 186.3  fast 129.9  typical 148.9  reference u_ring/write_words[104]$_SDFFE_PN0P_/CLK
+#   clk slow 473.0  fast 306.6  typical 366.7  reference u_window/gen_stage[0].gen_group[2].value[10]$_DFF_P_/CLK
+#   ring_clk slow 185.8  fast 129.3  typical 148.4  reference u_ring/ring_rdata[16]$_SDFF_PP0_/CLK
 
 # Clocks
 create_clock -name clk -period 889 [get_ports clk]
@@ -34,8 +34,8 @@ set_load 5 [all_outputs]
 set_case_analysis 0 [get_ports scan_en]
 
 # Budgets count from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {u_window/gen_stage[0].gen_group[2].value[9]$_DFF_P_/CLK}]]
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring/write_words[104]$_SDFFE_PN0P_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_window/gen_stage[0].gen_group[2].value[10]$_DFF_P_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring/ring_rdata[16]$_SDFF_PP0_/CLK}]]
 
 # Samples in
 set sample_inputs [get_ports {sample_in[*] sample_in_valid}]

@@ -5,8 +5,8 @@
 # Port budgets count from the mean clock arrival at the registers. Each budget
 # refers to the clock pin of the register nearest that mean at every corner.
 # Mean clock arrival at the registers, ps:
-#   clk slow 467.8  fast 304.3  typical 363.8  reference u_coef_store/table_read_data[98]$_DFFE_PP_/CLK
-#   ring_clk slow 186.3  fast 129.9  typical 148.9  reference u_ring/write_words[104]$_SDFFE_PN0P_/CLK
+#   clk slow 471.3  fast 306.3  typical 366.3  reference u_coef_store/armed$_SDFFE_PN0N_/CLK
+#   ring_clk slow 185.8  fast 129.3  typical 148.4  reference u_ring/ring_rdata[16]$_SDFF_PP0_/CLK
 
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
@@ -32,8 +32,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {u_coef_store/table_read_data[98]$_DFFE_PP_/CLK}]]
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring/write_words[104]$_SDFFE_PN0P_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_coef_store/armed$_SDFFE_PN0N_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring/ring_rdata[16]$_SDFF_PP0_/CLK}]]
 
 # Core ports
 # Every port register shifts like the other flops, so every port of the core
