@@ -1,23 +1,29 @@
 Release notes
 =============
 
-Release 1.1 (not released)
---------------------------
+Release 1.1
+-----------
 
-Release 1.1 is to add the sticky clip flag ``CLIP`` at ring address 0x0C,
-which firmware reads to mark an overrange sweep (:doc:`interface`). Release
-1.0 is with the chip team, so the change is a functional ECO on its routed
-top, with the tile and every existing cell of the top kept as released. It
-is not released: the ECO database of try 6 passes sign-off, but its core
-clock skew at SS is 140.5 ps against the 100 ps target (case E11 of
-:doc:`design_review`). Use release 1.0, which has no ``CLIP`` register,
-until this section says that release 1.1 is released.
+Release 1.1 of Kasolite-LIN is commit 50c26c9. It adds the sticky clip flag
+``CLIP`` at ring address 0x0C, which firmware reads to mark an overrange
+sweep (:doc:`interface`). Release 1.0 is with the chip team, so the change
+is a functional ECO on its routed top, with the tile and every existing cell
+of the top kept as released. ``signoff run signoff/lin_top_eco.toml
+--release`` gave SIGNOFF PASS on the ECO's database (run
+``lin_top_eco.release``), and so did the run with ``--record`` whose
+figures ``runs/signoff.csv`` holds (run ``lin_top_eco.full``). The tile's
+sign-off and release 1.0's stand as they were; release 1.0's RTL, scripts
+and constraints are unchanged, and make rebuilds it as before.
 
-``release/1.1`` holds the views of try 6 with their manifest, which the
-sign-off configuration ``signoff/lin_top_eco.toml`` compares under
-``[[rebuilt]]``. They are candidates, and the fix of case E11 will change the
-Liberty views and constraints of the top. The LEF equals release 1.0's, and
-the tile's views are unchanged.
+``release/1.1`` holds the top's views of release 1.1 with their manifest,
+which ``signoff/lin_top_eco.toml`` compares under ``[[rebuilt]]``: the LEF,
+which equals release 1.0's byte for byte (``cmp``), the Liberty views at SS,
+TT and FF, and the stand-alone constraints of both modes, whose timing
+tables and clock arrival figures differ from release 1.0's. The tile's views
+in ``release/lin_tile`` came out unchanged (``make eco-release`` checks it
+with ``git diff``). The manifest names commit 42c8100 with changes: the
+build ran on that commit's scripts, with the new views not yet committed,
+and commit 50c26c9 adds them, the record and the documents.
 
 The request
   A sticky flag that a valid output block with a sample at either rail of
@@ -28,33 +34,55 @@ The change
   The RTL, model and testbench changes are patches in ``eco/``, and make
   rebuilds release 1.0 unchanged. Each word's rail compare is registered
   beside the output registers and the flag is set at the second ``clk`` edge
-  after a clipped block (case E6). ``mk/eco.mk`` synthesizes the patched RTL,
-  copies the changed cones into the release's routed database, places 326
-  new cells with 227 port-tap buffers and 81 buffers on long connections,
-  joins the 26 new flops to existing clock leaves and scan chains with 92
-  hold buffers, routes (the guided route of case E8), swaps Vt on 41 cells,
-  fills and writes the GDS.
+  after a clipped block (case E6 of :doc:`design_review`). ``mk/eco.mk``
+  synthesizes the patched RTL, copies the changed cones into the release's
+  routed database, places 646 new cells (326 of the netlist, 227 port-tap
+  buffers, 93 buffers on long connections) with every existing cell locked,
+  joins the 26 new flops to existing register clock leaves and scan chains
+  with 57 hold buffers and 4 scan link buffers, routes (the guided route of
+  case E8), swaps Vt on 31 cells, fills and writes the GDS. The ECO took
+  eight tries; ``runs/eco_clip_flag.rst`` records each, and cases E6 to E12
+  of :doc:`design_review` give what each found and its fix.
 
-Figures of try 6, before and after (``runs/eco_clip_flag.rst``)
+Figures before and after (``runs/eco_clip_flag.rst``, try 8)
   ============================  ======================  ======================
-  Figure                        Release 1.0             ECO, try 6
+  Figure                        Release 1.0             Release 1.1
   ============================  ======================  ======================
   Sign-off                      SIGNOFF PASS            SIGNOFF PASS
-  Setup at SS, hold at FF       +12.74 ps, +3.54 ps     +13.08 ps, +4.63 ps
-  Flat timing                   PASS                    PASS
-  Core skew, SS and FF          74.5 ps, 49.2 ps        140.5 ps, 87.6 ps
-  Power at TT                   140.146 mW              140.324 mW
-  Static IR drop                1.243%                  1.247%
-  Wire                          518,215 um              536,150 um
-  Cells added, removed, moved   none                    726, 34, 0
+  Setup at SS, hold at FF       +12.74 ps, +3.54 ps     +15.15 ps, +6.16 ps
+  Flat timing, setup and hold   +11.2 ps, +3.5 ps       +11.2 ps, +6.2 ps
+  Core skew, SS and FF          74.5 ps, 49.2 ps        71.7 ps, 47.5 ps
+  Power at TT                   140.146 mW              140.339 mW
+  Static IR drop, VDD           1.243%                  1.245%
+  Wire                          518,215 um              539,377 um
+  Cells added, removed, moved   none                    707, 34, 0
+  Nets rerouted                 none                    14,123
   ============================  ======================  ======================
 
 What was run and what was not
-  On try 6: the whole sign-off with ``--record``, ``make eco-checks`` (all
-  but ``clock-skew`` passed), the hand-off views and their check, and the
-  patched bench, coverage and mutants, which sign-off ran. Not run yet:
-  ``make signoff`` in one go from a clean checkout with the ECO, and any
-  stage on the fix of case E11, which has placement estimates only.
+  Run on the ECO database of try 8: sign-off with ``--record`` and with
+  ``--release``, each with the patched bench, coverage and mutants and the
+  gate-level runs of the bench on the ECO netlist; ``make eco-checks``
+  (four-state reset check on the netlist, flat timing, core skew, scan
+  flush, targets, power corners), all passed; the hand-off views, manifest
+  and hand-off check. @ONEGO@ Not run again: the tile's flow and sign-off,
+  whose database and views are release 1.0's, and the top's flow before the
+  ECO, which is release 1.0's.
+
+Open and known limits
+  - Nothing in ``signoff/pending``, and no check of the project fails.
+  - The flow's own final report and ``make power-corners`` read the SPEF
+    without the new cells' scopes (case E12), so their top figures leave
+    out the new nets' wire. Sign-off and flat timing read flat netlists.
+  - The worst slew at SS is 0.3129 ns against 0.32 ns, on a new net of the
+    output column.
+  - Mutants of the patched bench: 29 of 30 caught (2 more proved
+    equivalent), and 19 of 20 control mutants. The survivors are the
+    interpolator's bit 0 of release 1.0, which the rounding shift drops, and
+    ``u_ring.clear_failed`` stuck at 0, which only a ring master that drops
+    its request during a clear could show (see :doc:`integration`).
+  - The layout still has no spare cells, so a later change again costs a
+    placement ECO.
 
 Release 1.0
 -----------

@@ -646,6 +646,15 @@ build/signoff/lin_top_eco.full --record`` gave SIGNOFF PASS in 34 min 38 s:
             (cells_added 707 (at most 726), cells_removed 34, cells_moved 0, nets_rerouted 14123 (at most 29068))
     SIGNOFF PASS lin_top_eco: 31 passed; not applicable: antenna, faults, record
 
+``signoff run signoff/lin_top_eco.toml -j 6 --release --out
+build/signoff/lin_top_eco.release``, with the release bars, on the same
+database and the committed ``release/1.1``, then gave SIGNOFF PASS in 49 min
+29 s beside another build: 32 checks passed, antenna and faults not
+applicable, and ``record`` compared its figures with ``runs/signoff.csv``
+and passed::
+
+    SIGNOFF PASS lin_top_eco: 32 passed; not applicable: antenna, faults
+
 The lines in brackets are item texts from the run's ``report.json``. The
 worst slew at SS is 7 ps inside its limit, on another new net of the output
 column. Mutants: 29 of 30 caught with 2 more proved equivalent, and 19 of 20

@@ -1,10 +1,9 @@
 # Kasolite-LIN
 
-Release 1.0, commit 623c079, signed off at both levels ([release notes](doc/release_notes.rst)).
-Release 1.1, which adds a clip flag to the register ring as an ECO on the
-routed top, is not released: its database of try 6 (stage scripts of commit
-aae4b0f) gives SIGNOFF PASS on `signoff/lin_top_eco.toml`, but its core clock
-skew at SS is 140.5 ps against the 100 ps target ([ECO record](runs/eco_clip_flag.rst)).
+Release 1.1, commit 50c26c9, adds a clip flag to the register ring as an ECO
+on the routed top of release 1.0 and is signed off ([release notes](doc/release_notes.rst),
+[ECO record](runs/eco_clip_flag.rst)). Release 1.0, commit 623c079, is signed
+off at both levels and stays as released.
 
 Kasolite-LIN is the frequency-dependent Volterra linearizer of one input channel
 of an 18 GS/s instrument digitizer. In every cycle of its 1.125 GHz clock it
@@ -38,28 +37,30 @@ held-net route's first clean splice gives the changed nets' topology, and the
 flow's detailed router draws the whole top along it and the release's global
 routes of the unchanged nets, with every rule between every pair of nets.
 
-On try 6, `signoff run signoff/lin_top_eco.toml --record` (run
-`lin_top_eco.full`) gave SIGNOFF PASS: setup +13.08 ps, hold +4.63 ps,
-140.324 mW, IR drop 1.247%, 536,150 um of wire, 726 cells added, 34 removed
-and none moved, and routing, LVS and DRC clean. `make eco-checks` passed
-flat timing, scan shift, the four-state reset check on the netlist, the
-targets and the power corners, and failed `clock-skew`: 140.5 ps at SS and
-87.6 ps at FF, because 17 new flops joined the nets at clock gates' inputs,
-which arrive 65 ps before the registers (case E11). The fix joins new
-flops to register leaves only; on placement estimates it moved the earliest
-new flop's clock from 574.2 to 647.0 ps against 704.7 ps for the latest top
-register. It has not been routed or signed off, so release 1.1 stays open,
-and `release/1.1` holds try 6's views as candidates. In that run the patched
-bench passed its 16 items with 100% line and branch coverage, and 30 of 30 mutants caught (3 more proved equivalent) and 19 of 20 control
-mutants (sign-off `mutants` on run `lin_top_eco.full`; the survivor is
-`u_ring.clear_failed` stuck at 0).
+Release 1.1 is the database of try 8 of the ECO (stage scripts of commit
+42c8100). `signoff run signoff/lin_top_eco.toml --release` gave SIGNOFF PASS
+on it (run `lin_top_eco.release`), and so did the run with `--record` (run
+`lin_top_eco.full`): setup +15.15 ps, hold +6.16 ps, 140.339 mW, IR drop
+1.245%, 539,377 um of wire, 707 cells added, 34 removed and none moved, and
+routing, LVS and DRC clean. `make eco-checks` passed on it: flat timing, core
+skew (71.7 ps at SS, 47.5 ps at FF), scan shift, the four-state reset check
+on the netlist, the targets and the power corners. The LEF of release 1.1
+equals release 1.0's, and the tile's views are unchanged. The patched bench
+passed its 16 items with 100% line and branch coverage, 29 of 30 mutants
+caught (2 more proved equivalent) and 19 of 20 control mutants (run
+`lin_top_eco.full`; the survivors are listed below). Try 6 passed sign-off
+and missed the core skew target (case E11 of the
+[design review](doc/design_review.rst)), and try 7 missed one slew limit
+that the Vt-swap session could not see (case E12); the record gives each
+try.
 
 The RTL of both levels is frozen at commit 38f0c34, and so are the outlines
 that the tile's starting utilization of 58% gives: the tile is 52.127 x 89.602
 um, and the die is 262.496 x 507.303 um with its northeast notch of 65.624 x
-169.101 um. Later changes went to the flow and its scripts only.
+169.101 um. Later changes went to the flow and its scripts only, and release
+1.1's change to the RTL is a patch in `eco/` that make applies to a copy.
 
-The figures below come from the build of the release commit (the top from its
+The first table below gives release 1.0's figures. They come from the build of its release commit (the top from its
 global-route step on the flow of commit 1d66031, its ECO and finishing on
 623c079, the tile of [tile clock balancing](runs/lin_tile_clock_balance.rst))
 and from the two `--release` runs, `lin_tile.full` and `lin_top.release`, unless
@@ -69,9 +70,8 @@ typical-only timing view, so they are estimates. Flat timing, which reads
 every tile's netlist and parasitics, gives the figures that include the
 inside of the tiles.
 
-`make signoff` now also builds and signs off the ECO of release 1.1, and
-fails at its `clock-skew` step until case E11 is closed; it has not yet run
-in one go with the ECO. Its release 1.0 steps ran from
+`make signoff` also builds and signs off the ECO of release 1.1. @ONEGO@
+Its release 1.0 steps ran from
 a clean clone of commit b2e4539 on 2026-12-23: every step passed in 1 h 57 min
 at 8 threads with the figures below. `make signoff`, which rebuilds all of
 this from a clean checkout in one go, also ran on commit 80a7b98, whose flow, scripts, constraints and RTL are the
@@ -105,6 +105,25 @@ databases.
 | SLVT share | 25% max per level | 0.25% tile, 0% top | `make check-targets` on the routed levels |
 | Channels between tiles | 10 um max | 9.758 to 9.985 um | `make check-targets` |
 | Outline | notched, tiles rectangular | tile 52.1 x 89.6 um, die 262.5 x 507.3 um | [top placement](runs/lin_top_place.rst) |
+
+Release 1.1's figures, from try 8 of the ECO on the release 1.0 top (stage
+scripts of commit 42c8100, [ECO record](runs/eco_clip_flag.rst)):
+
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, with `--release` and with `--record` | `lin_top_eco.release`, `lin_top_eco.full` |
+| Top setup at SS, hold at FF, extracted | met | +15.15 ps, +6.16 ps in sign-off | `lin_top_eco.full` |
+| Flat timing across the hierarchy | met | met at every tile; worst setup +11.2 ps at SS, hold +6.2 ps at FF | `make eco-checks` (flat-timing) |
+| Core skew across the hierarchy | 100 ps | 71.7 ps at SS, 47.5 ps at FF | `make eco-checks` (clock-skew) |
+| Top static IR drop from the bumps | 2% of the 3% | 1.245% VDD, 1.055% VSS | `lin_top_eco.full` |
+| Power at TT, sustained workload | reported | 140.339 mW | `lin_top_eco.full` |
+| Cells added, removed, moved (goals) | at most 726, 34, 0 | 707, 34, 0 | `lin_top_eco.full` (frozen, goals) |
+| Nets rerouted (goal) | at most 29,068 | 14,123 | `lin_top_eco.full` (frozen, goals) |
+| Patched bench, coverage | all pass, 90% | 16 of 16, 100% line and branch | `lin_top_eco.full` |
+| Mutants caught, patched top | 85% and 70% | 29 of 30 (2 equivalent), 19 of 20 | `lin_top_eco.full` |
+| Scan chains flushed | every chain | 21 of 21 on the ECO netlist | `make eco-checks` (scan-shift) |
+| Control outputs known after each reset, ECO netlist | no X | none | `make eco-checks` (reset-check-gate) |
+| Hand-off views and their check | LEF and tile views unchanged | LEF equal to 1.0's, tile views unchanged, 17 of 17 items | `make eco-handoff eco-handoff-check eco-release` |
 
 The first routed top (commit 977c682) missed flat broadcast setup by up to
 130.6 ps and core skew by 18 ps. Its tile views set no limit on the edge at
