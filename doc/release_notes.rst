@@ -65,7 +65,8 @@ What was run and what was not
   gate-level runs of the bench on the ECO netlist; ``make eco-checks``
   (four-state reset check on the netlist, flat timing, core skew, scan
   flush, targets, power corners), all passed; the hand-off views, manifest
-  and hand-off check. @ONEGO@ Not run again: the tile's flow and sign-off,
+  and hand-off check. Not yet completed: ``make signoff`` in one go from a
+  clean checkout with these stage scripts. Not run again: the tile's flow and sign-off,
   whose database and views are release 1.0's, and the top's flow before the
   ECO, which is release 1.0's.
 

@@ -70,7 +70,8 @@ typical-only timing view, so they are estimates. Flat timing, which reads
 every tile's netlist and parasitics, gives the figures that include the
 inside of the tiles.
 
-`make signoff` also builds and signs off the ECO of release 1.1. @ONEGO@
+`make signoff` also builds and signs off the ECO of release 1.1; it has not
+yet completed a run in one go with release 1.1's stage scripts.
 Its release 1.0 steps ran from
 a clean clone of commit b2e4539 on 2026-12-23: every step passed in 1 h 57 min
 at 8 threads with the figures below. `make signoff`, which rebuilds all of
