@@ -596,5 +596,7 @@ The items below are limits of the hand-off rather than misses.
        and their nets are routed again.
    * - Rebuild in one go
      - ``make signoff`` from a clean checkout of commit 80a7b98 (the release
-       flow) passed every step and gave the release build's figures. See
-       :doc:`release_notes`.
+       flow) passed every step and gave the release build's figures. From
+       commit 42c8100 it also rebuilt release 1.1's ECO with the same
+       figures, and failed only the ECO sign-off's ``rebuilt`` check against
+       the older views that commit held. See :doc:`release_notes`.

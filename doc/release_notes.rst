@@ -65,13 +65,20 @@ What was run and what was not
   gate-level runs of the bench on the ECO netlist; ``make eco-checks``
   (four-state reset check on the netlist, flat timing, core skew, scan
   flush, targets, power corners), all passed; the hand-off views, manifest
-  and hand-off check. Not yet completed: ``make signoff`` in one go from a
-  clean checkout with these stage scripts. Not run again: the tile's flow and sign-off,
+  and hand-off check. ``make signoff`` in one go from a clean clone of commit
+  42c8100 (``runs/make_signoff_42c8100.rst``) rebuilt release 1.0 and the ECO
+  with the same figures and passed every step but the ECO's sign-off, whose
+  ``rebuilt`` check failed against the try 6 views that this commit still
+  held; the views it built equal 50c26c9's. A run in one go on a commit that
+  holds try 8's views is still to come. Not run again: the tile's flow and sign-off,
   whose database and views are release 1.0's, and the top's flow before the
   ECO, which is release 1.0's.
 
 Open and known limits
-  - Nothing in ``signoff/pending``, and no check of the project fails.
+  - Nothing in ``signoff/pending``, and no check of the project fails on
+    the release database.
+  - ``make signoff`` has not yet passed every step in one go with release
+    1.1 (see above).
   - The flow's own final report and ``make power-corners`` read the SPEF
     without the new cells' scopes (case E12), so their top figures leave
     out the new nets' wire. Sign-off and flat timing read flat netlists.

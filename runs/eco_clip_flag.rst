@@ -734,6 +734,11 @@ Figures
      - 536,150 um
      - 539,377 um
 
+``make signoff`` from a clean clone of commit 42c8100 then rebuilt release
+1.0 and this ECO in one go, with the same route checksum, swaps and
+figures; its only failure was the ``rebuilt`` check against the try 6 views
+that commit still held (run record ``runs/make_signoff_42c8100.rst``).
+
 The picture shows the new cells of the placement stage (red) and the 1,000
 nets that reach them (blue) on the routed ECO of try 8 (``make
 eco-pictures``). The 57 hold buffers and the 4 scan link buffers of the

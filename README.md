@@ -70,9 +70,15 @@ typical-only timing view, so they are estimates. Flat timing, which reads
 every tile's netlist and parasitics, gives the figures that include the
 inside of the tiles.
 
-`make signoff` also builds and signs off the ECO of release 1.1; it has not
-yet completed a run in one go with release 1.1's stage scripts.
-Its release 1.0 steps ran from
+`make signoff` also builds and signs off the ECO of release 1.1. From a clean
+clone of commit 42c8100 (release 1.1's stage scripts) it ran in one go in 4 h
+9 min ([run record](runs/make_signoff_42c8100.rst)): release 1.0's steps
+passed with the figures below, the ECO came out as try 8 (the same route
+checksum and swaps), `make eco-checks` and the ECO's hand-off passed, and the
+ECO's sign-off failed one check, `rebuilt`, because that commit still held
+try 6's views in `release/1.1`. The views it built equal those of 50c26c9
+byte for byte. `make signoff` has not yet run in one go on a commit that
+holds try 8's views. Before that, its release 1.0 steps ran from
 a clean clone of commit b2e4539 on 2026-12-23: every step passed in 1 h 57 min
 at 8 threads with the figures below. `make signoff`, which rebuilds all of
 this from a clean checkout in one go, also ran on commit 80a7b98, whose flow, scripts, constraints and RTL are the
