@@ -597,6 +597,6 @@ The items below are limits of the hand-off rather than misses.
    * - Rebuild in one go
      - ``make signoff`` from a clean checkout of commit 80a7b98 (the release
        flow) passed every step and gave the release build's figures. From
-       commit 42c8100 it also rebuilt release 1.1's ECO with the same
-       figures, and failed only the ECO sign-off's ``rebuilt`` check against
-       the older views that commit held. See :doc:`release_notes`.
+       commit 7b9cddf it also rebuilt release 1.1's ECO with the same
+       figures and route checksum, and every step passed, the ECO's
+       sign-off included, in 5 h 4 min. See :doc:`release_notes`.

@@ -66,19 +66,22 @@ What was run and what was not
   (four-state reset check on the netlist, flat timing, core skew, scan
   flush, targets, power corners), all passed; the hand-off views, manifest
   and hand-off check. ``make signoff`` in one go from a clean clone of commit
-  42c8100 (``runs/make_signoff_42c8100.rst``) rebuilt release 1.0 and the ECO
-  with the same figures and passed every step but the ECO's sign-off, whose
-  ``rebuilt`` check failed against the try 6 views that this commit still
-  held; the views it built equal 50c26c9's. A run in one go on a commit that
-  holds try 8's views is still to come. Not run again: the tile's flow and sign-off,
+  7b9cddf with an empty ``build/`` (``runs/make_signoff_7b9cddf.rst``)
+  rebuilt release 1.0 and the ECO with the same figures and route checksum
+  and passed every step, the ECO's sign-off included (SIGNOFF PASS, 32
+  passed, ``rebuilt`` and ``record`` among them), in 5 h 4 min. An earlier
+  one-go run from commit 42c8100 (``runs/make_signoff_42c8100.rst``) failed
+  only that sign-off's ``rebuilt`` check, against the try 6 views that commit
+  still held. Not run again: the tile's flow and sign-off,
   whose database and views are release 1.0's, and the top's flow before the
   ECO, which is release 1.0's.
 
 Open and known limits
   - Nothing in ``signoff/pending``, and no check of the project fails on
     the release database.
-  - ``make signoff`` has not yet passed every step in one go with release
-    1.1 (see above).
+  - ``make signoff`` from a clean checkout takes 5 h 4 min with the ECO
+    (run on 7b9cddf), most of it in the top's routing, the ECO's guided
+    route and the two top sign-off runs.
   - The flow's own final report and ``make power-corners`` read the SPEF
     without the new cells' scopes (case E12), so their top figures leave
     out the new nets' wire. Sign-off and flat timing read flat netlists.

@@ -738,6 +738,9 @@ Figures
 1.0 and this ECO in one go, with the same route checksum, swaps and
 figures; its only failure was the ``rebuilt`` check against the try 6 views
 that commit still held (run record ``runs/make_signoff_42c8100.rst``).
+From a clean clone of commit 7b9cddf, which holds try 8's views, ``make
+signoff`` passed every step in one go, this ECO's sign-off included (run
+record ``runs/make_signoff_7b9cddf.rst``).
 
 The picture shows the new cells of the placement stage (red) and the 1,000
 nets that reach them (blue) on the routed ECO of try 8 (``make

@@ -71,14 +71,14 @@ every tile's netlist and parasitics, gives the figures that include the
 inside of the tiles.
 
 `make signoff` also builds and signs off the ECO of release 1.1. From a clean
-clone of commit 42c8100 (release 1.1's stage scripts) it ran in one go in 4 h
-9 min ([run record](runs/make_signoff_42c8100.rst)): release 1.0's steps
-passed with the figures below, the ECO came out as try 8 (the same route
-checksum and swaps), `make eco-checks` and the ECO's hand-off passed, and the
-ECO's sign-off failed one check, `rebuilt`, because that commit still held
-try 6's views in `release/1.1`. The views it built equal those of 50c26c9
-byte for byte. `make signoff` has not yet run in one go on a commit that
-holds try 8's views. Before that, its release 1.0 steps ran from
+clone of commit 7b9cddf (release 1.1's stage scripts and views) with an empty
+`build/`, it ran in one go in 5 h 4 min on 2026-12-24 and every step passed
+([run record](runs/make_signoff_7b9cddf.rst)): release 1.0's steps with the
+figures below, the ECO as try 8 (the same route checksum and swaps), the
+ECO's sign-off (SIGNOFF PASS, 32 passed, with `rebuilt` and `record`),
+`make eco-checks` and the ECO's hand-off. An earlier one-go run, from commit
+42c8100, failed only `rebuilt`, because that commit still held try 6's views
+([run record](runs/make_signoff_42c8100.rst)). Before that, its release 1.0 steps ran from
 a clean clone of commit b2e4539 on 2026-12-23: every step passed in 1 h 57 min
 at 8 threads with the figures below. `make signoff`, which rebuilds all of
 this from a clean checkout in one go, also ran on commit 80a7b98, whose flow, scripts, constraints and RTL are the
@@ -171,7 +171,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make top-grt` | `lin_top` through the planned clock tree and global routing with its repair, on the routed tile's views |
 | `make top-final` | `lin_top` through detailed routing, the timing ECO, fill and GDS |
 | `make top-eco` | Timing ECO on the extracted routes of the top, by swaps between RVT and LVT cells that keep every wire |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff` on each (the tile's beside the top's flow), the project's own checks below with their self-tests, and the hand-off views with their checks. It took 2 h 40 min at 8 threads from a clean checkout of commit 80a7b98, most of it in the top's detailed routing (42 min) and the sign-off runs |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff` on each (the tile's beside the top's flow), the project's own checks below with their self-tests, and the hand-off views with their checks; then release 1.1's ECO with its sign-off, `make eco-checks` and hand-off. It took 5 h 4 min from a clean checkout of commit 7b9cddf, most of it in the top's routing, the ECO's guided route and the sign-off runs (release 1.0 alone: 2 h 40 min on commit 80a7b98) |
 | `make scan-shift` | Flushes a pattern through every scan chain of both routed netlists (`scan-shift-self-test` cuts one) |
 | `make flat-timing` | Flat timing of the top with every tile's netlist and parasitics at its instance |
 | `make clock-skew` | Core clock skew over the registers of the top and all 16 tiles, from flat arrivals |
