@@ -1,0 +1,76 @@
+# lin_top scan shift mode, 1.25 GHz grade
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so its delays carry 10% each way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Hold scan_en high, so that every scan flop takes SI and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Core ports
+# Every port register shifts like the other flops, so every port of the core
+# domain gets the test budget.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set core_inputs [get_ports [concat {sample_in[*] sample_in_valid tune_in[*]} \
+  [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
+set core_outputs [get_ports [concat {sample_out[*] sample_out_valid} \
+  [lmap chain $core_chains {format {scan_out[%d]} $chain}]]]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Ring ports
+set ring_inputs [get_ports {ring_req ring_write ring_addr[*] ring_wdata[*] scan_in[16]}]
+set ring_outputs [get_ports {ring_ack ring_err ring_rdata[*] scan_out[16]}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Resets
+# Each reset counts from its own clock like any input, and the bound below
+# replaces its single-cycle check.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# rst_n asserts asynchronously at its synchronizer. Bound it to one functional core cycle,
+# so that assertion reaches both stages together.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 800
+# Release is timed inside the synchronizer, so the port needs no hold check.
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n likewise, bounded to one ring cycle.
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
+# Release is timed inside the ring's synchronizer, so the port needs no hold check.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Crossings
+# The clocks stay asynchronous in shift, and no chain crosses between them.
+# Keep the functional bound of one core cycle on the synchronized and held bits.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 800
+# Hold between unrelated edges means nothing for a synchronized or held bit.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Same bound on the bits from clk into ring_clk.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 800
+# Hold between unrelated edges means nothing for a synchronized or held bit.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
