@@ -424,3 +424,13 @@ In functional mode hold ``scan_en`` low. Shift runs at 10 ns on both clocks.
 ASAP7's scan flop has only an inverted output, so a chain inverts the data
 shifted through it when it holds an odd number of flops. The reset
 synchronizers are the only flops left out of the chains.
+
+1.25 GHz grade
+--------------
+
+Release 2.0 runs ``clk`` at 800 ps (1.25 GHz). Its ports, pins, registers,
+latency and behaviour equal release 1.1's as given on this page, and so do
+the port budgets in ps (see the specification, 1.25 GHz grade). You can
+therefore verify both releases with the same testbench. The scan ports are
+the same, but the chains hold the grade's own flops, so a pattern set is
+generated from the grade's netlist.

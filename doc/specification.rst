@@ -365,6 +365,150 @@ Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. Top
 signals cross tiles only on M7, which is vertical, so east-west buses run in the
 horizontal channels.
 
+1.25 GHz grade
+--------------
+
+Release 2.0 is a 1.25 GHz grade of the same linearizer, for a 20 GS/s
+version of the digitizer. It takes 16 samples in every cycle of an 800 ps
+clock at SS (0.63 V, 100 C) and drops into the place of release 1.1 on the
+chip. It is built afresh from the frozen RTL, release 1.1's patch and the
+grade's own patches in ``eco/grade_1250/``, with its own constraints, flow
+settings and sign-off configurations (``lin_tile_1250`` and
+``lin_top_1250``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - 1.25 GHz grade
+   * - ``clk``, functional
+     - 889 ps
+     - 800 ps
+   * - ``ring_clk``, scan shift, uncertainty
+     - 10 ns, 10 ns, 27 ps setup and 8 ps hold
+     - the same
+   * - Port budgets
+     - 356, 489 and 444 ps, 4 ns on the ring
+     - the same, because they are the neighbours' own delays
+   * - Function, ports, registers, latency
+     - as above, 14 cycles for samples and 6 for the tuning word
+     - the same
+   * - Outline, pins and abstracts of both levels
+     - release 1.0's
+     - the same
+   * - SRAM power for IR drop
+     - 5 mW each
+     - 5.6 mW each, scaled with the clock
+
+The testbench checks every block against the valid of the block 12 later,
+so the grade keeps every pipeline edge and moves logic only between edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Reason
+   * - One copy of the window registers for each branch
+     - ``lin_tile``, edge 6
+     - One window bit fanned out to the partial products of all four
+       branches, 165 ps of the worst tile path
+   * - Filters registered before saturation, and saturated at edge 9
+     - ``lin_fir``, ``lin_power``
+     - Edge 8 was 58 ps short and edge 9 had 49 ps. The square's partial
+       products read only the low 13 bits, so the saturation lies beside
+       edge 9's worst path
+   * - One copy of the edge-3 fraction register for each group of
+       coefficients
+     - ``lin_coef_store``, ``lin_interp``
+     - One fraction bit selected a partial-product row of all 16 slope
+       products, about 370 ps of buffering
+   * - The clip compares read their own copies of the output words
+     - ``lin_output``, ``lin_clip``
+     - The compares loaded the output nets
+   * - Synthesis to LVT only, SLVT from the repair steps within 25%
+     - both levels
+     - Every stage of the tile and the top's edge 4 missed at 800 ps
+   * - Tuning-word and output port registers beside their pins, chains
+       ending beside their ``scan_out`` pins
+     - top placement
+     - The port paths lose the full 89 ps, because the budgets stay in ps
+
+The copies carry the same values in every cycle as the registers they copy,
+so no output changes. Synthesis keeps them apart with the keep attribute.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Sample input port to its register
+     - 800 - 356 - 27 = 417 ps, less OCV
+   * - Tuning word input port to its register
+     - 800 - 489 - 27 = 284 ps, less OCV
+   * - Output register to port
+     - 800 - 444 - 27 = 329 ps, less OCV
+   * - Tuning-word register to the SRAM address
+     - one cycle less the SRAM's 50 ps setup, about 200 um from the south
+       strip
+   * - ``advance`` register to the farthest clock-gate enable
+     - about 510 ps before the data derate
+   * - Top to a tile's coefficient, window and tag inputs
+     - 600 ps from the mean clock arrival, so the tile has about 150 ps
+
+The ``advance`` budget is the release's with 89 ps less: 800 ps, less 27 ps
+of uncertainty, 60 ps of gate setup, 80 ps for the gate's early clock,
+45 ps of OCV on the clock and 80 ps of clock to output. The tuning-word
+registers stand beside their pins, so their input path is short, and the
+register-to-SRAM path crosses about 200 um to the SRAMs in the centre
+region. That path has 800 - 27 - 50 = 723 ps less the clock to output and
+the address multiplexer, and it also carries the 50 ps of hold delay that
+the SRAM's address pins need at every corner.
+
+Tile input budgets
+~~~~~~~~~~~~~~~~~~
+
+With a minimum input budget of 0 ps every tile carries the hold delay
+that only the tiles nearest the centre need, and the far tiles pay for it
+in setup. The grade's tile therefore takes minimum input budgets from the
+earliest arrivals at its pins at FF in flat timing, counted from the mean
+clock arrival at the tile's registers. The bound is set by the nearest
+tiles that are short of setup at 800 ps: tiles 8 and 10 on the broadcast
+(arrivals of 77.4 ps) and tile 6 on the window (106.8 ps), on release
+1.1's top. A margin of about 45 ps covers the faster arrivals of the
+rebuilt top's LVT drivers at FF (about 14% of a top path of about 200 ps)
+and the 20 ps that release 1.0 lost between global routing and extraction.
+The scan links between tiles take the same treatment from the earliest
+link (tile 11, 51.0 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile inputs
+     - Minimum
+     - Maximum
+   * - ``coef``, ``tag_bypass``, ``tag_sign``
+     - 30 ps
+     - 600 ps
+   * - ``window``
+     - 60 ps
+     - 600 ps
+   * - ``scan_in``
+     - 5 ps
+     - 500 ps
+   * - ``advance``, ``scan_en``
+     - 0 ps
+     - 400 ps
+
+The top's own hold repair then delays the branches to the tiles that see
+an earlier arrival, which have setup to spare, in the channels beside their
+pins. The budgets are set a second time from the grade's own top once its
+flat timing has run.
+
 Power
 -----
 

@@ -66,3 +66,24 @@ grade-retime:
 	  $(PYTHON) scripts/retime_table.py --check $$check --tile-results $(TILE_RESULTS) --top-results $(ECO_RESULTS) \
 	    --tile-views $(TILE_VIEWS) --threads 6 --out build/retime_1250 || exit 1; \
 	done
+
+# Top flow of the grade: the release's stage targets with the grade's
+# configuration, tile views and constraints. Synthesis maps to LVT only.
+GRADE_TOP_WORK := $(CURDIR)/build/flow/lin_top_1250
+GRADE_TILE_RESULTS := $(GRADE_TILE_WORK)/results/asap7/lin_tile/base
+GRADE_TOP_VARS = $(GRADE_TILE_VARS) GRADE_TOP=1250 TOP_CONFIG=$(CURDIR)/flow/lin_top_1250/config.mk \
+  TOP_WORK=$(GRADE_TOP_WORK) TOP_TILE_RESULTS=$(GRADE_TILE_RESULTS) TOP_VIEW_DIR=$(GRADE_TILE_WORK)/views \
+  TOP_RTL_FILES='$$(wildcard $(CURDIR)/$(GRADE_SRC)/rtl/lin_*.sv)' \
+  TOP_SDC_FILES='$(CURDIR)/constraints/lin_top_1250.func.sdc $(CURDIR)/constraints/lin_top_1250.shift.sdc' \
+  TOP_FINAL_INPUTS='$$(TOP_STAMPS)/top-eco $$(TOP_SCRIPT_DIR)/top_fill.tcl $$(TOP_SCRIPT_DIR)/top_final_setup.tcl $(GRADE_TILE_RESULTS)/6_final.gds'
+GRADE_TOP_STAGES := tile-views synth floorplan place cts grt route eco final
+
+ifeq ($(GRADE_TOP),1250)
+top-synth: TOP_DONT_USE += *_ASAP7_75t_R *_ASAP7_75t_SL
+TOP_PLACE_INPUTS += $(TOP_SCRIPT_DIR)/grade_top_ports.tcl $(TOP_SCRIPT_DIR)/grade_top_scan_ends.tcl
+endif
+
+.PHONY: $(addprefix grade-top-,$(GRADE_TOP_STAGES))
+
+$(addprefix grade-top-,$(GRADE_TOP_STAGES)): grade-top-%: grade-source
+	$(MAKE) --no-print-directory top-$* $(GRADE_TOP_VARS)
