@@ -213,12 +213,18 @@ eco-swap: eco-route
 	  timeout 1800 env $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_swap_choose.tcl RUN_LOG_NAME_STEM=5_3_eco && \
 	  timeout 600 env $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_apply)
 
-# Fill, final report, GDS and a picture, as in the release
+# Fill, final report, GDS and a picture, as in the release. Both report
+# sessions add the scopes of the new cells' and nets' names when they first
+# read the SPEF, which the final report does after writing its views.
+ECO_REPORT_SCRIPTS = $(addprefix $(TOP_SCRIPT_DIR)/,top_final_setup.tcl eco_final_setup.tcl eco_report_scopes.tcl eco_scopes.tcl \
+  eco_stage_report.tcl top_stage_report.tcl)
+
 eco-final: eco-swap
-	$(call top_stage,eco-final,$(TOP_STAMPS)/eco-swap $(TOP_SCRIPT_DIR)/top_fill.tcl $(TOP_SCRIPT_DIR)/top_final_setup.tcl,End,$(ECO_RESULTS)/6_final.gds, \
+	$(call top_stage,eco-final,$(TOP_STAMPS)/eco-swap $(TOP_SCRIPT_DIR)/top_fill.tcl $(ECO_REPORT_SCRIPTS),End,$(ECO_RESULTS)/6_final.gds, \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell && \
-	  $(ECO_ORFS) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/top_stage_report.tcl RUN_LOG_NAME_STEM=6_final_report TOP_REPORT_STAGE=6_final)
+	  $(ECO_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_SCRIPT_DIR)/eco_final_setup.tcl \
+	    do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(TOP_SCRIPT_DIR)/eco_stage_report.tcl RUN_LOG_NAME_STEM=6_final_report TOP_REPORT_STAGE=6_final)
 
 # Sign-off of the ECO. Its levels check reads the tile's own run, so run
 # signoff-tile first.
