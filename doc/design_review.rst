@@ -282,7 +282,13 @@ the ECO's own tries, as the ECO record gives them (``runs/eco_clip_flag.rst``).
        instances before extraction and then chooses as before; the apply
        session, which writes the database, adds none (commit 42c8100). On
        try 8 the session found every cell, swapped the slew miss's driver
-       to LVT and read hold as flat timing does (+6.2 ps). The flow's final
-       report and ``make power-corners`` still read the SPEF without the
-       scopes; sign-off and flat timing read flat netlists.
-     - sign-off ``electrical`` on try 8
+       to LVT and read hold as flat timing does (+6.2 ps). The final report
+       and the stage report of ``eco-final`` add the same scopes, and the
+       scope ``eco_u_ring`` of 94 renamed ring nets, when they first read
+       the SPEF, which the final report does after writing its views
+       (commit a8887ef). ``make power-corners`` needs no scope, because
+       sign-off's SPEF divides names with ``|`` and so each new name is
+       found whole. The choice session still reads the 94 ``eco_u_ring``
+       nets without wire.
+     - sign-off ``electrical`` on try 8, and ``make eco-final`` run again
+       on try 8 (no STA-1648 or STA-1650 warning, views unchanged)

@@ -76,15 +76,56 @@ What was run and what was not
   whose database and views are release 1.0's, and the top's flow before the
   ECO, which is release 1.0's.
 
+Final report with the scopes
+  Commit a8887ef gives the ECO's final report and stage report the scopes
+  of the new cells' and nets' names (case E12 of :doc:`design_review`), and
+  ``make eco-final`` ran again on the swapped database of try 8, in 6 min
+  24 s. ``6_final.odb``, ``6_final.def``, ``6_final.v`` and
+  ``6_final.sdc`` came out byte-identical. ``6_final.spef`` differs in its
+  ``*DATE`` line only and the GDS in its time stamps only, so release 1.1
+  and its sign-off runs stand. The report now finds wire on every new net
+  and agrees with sign-off and flat timing.
+
+  ============================  =====================  ========================
+  Final report of the ECO       Before                 With the scopes
+  ============================  =====================  ========================
+  Drivers without parasitics    527, and 312 partly    214, as in release 1.0
+  Setup WNS at SS               +13.5 ps               +13.5 ps
+  Hold WNS at SS and FF         +15.0 ps, +2.1 ps      +25.5 ps, +6.2 ps
+  Least slew slack              9.8 ps (150 ps limit)  7.1 ps (320 ps limit)
+  Least capacitance slack       16.6 fF (23.0 fF)      10.7 fF (23.0 fF)
+  ============================  =====================  ========================
+
+  ``make power-corners`` needed no change. It reads sign-off's layout and
+  SPEF, whose divider ``|`` leaves every new name whole, and it found the
+  same 214 drivers without parasitics as on release 1.0 (dummy clock loads
+  and clock taps). Run again on the ECO, it gave the figures of release 1.1
+  unchanged (mW at the sustained workload):
+
+  ======================  =========  =========  =========
+  Level, run              SS         TT         FF
+  ======================  =========  =========  =========
+  ``lin_tile``, before    5.046      6.130      8.116
+  ``lin_tile``, again     5.046      6.130      8.116
+  ``lin_top``, before     119.704    140.338    177.447
+  ``lin_top``, again      119.704    140.338    177.447
+  ======================  =========  =========  =========
+
 Open and known limits
   - Nothing in ``signoff/pending``, and no check of the project fails on
     the release database.
   - ``make signoff`` from a clean checkout takes 5 h 4 min with the ECO
     (run on 7b9cddf), most of it in the top's routing, the ECO's guided
     route and the two top sign-off runs.
-  - The flow's own final report and ``make power-corners`` read the SPEF
-    without the new cells' scopes (case E12), so their top figures leave
-    out the new nets' wire. Sign-off and flat timing read flat netlists.
+  - The Vt-swap choice session adds the scopes of the new cells' names but
+    not the net scope ``eco_u_ring``, so it reads 94 new ring nets without
+    wire (case E12). Sign-off and flat timing read flat netlists.
+  - The sessions that wrote the Liberty views and stand-alone constraints
+    of ``release/1.1`` read the SPEF without the scopes. A session at SS
+    with the scopes gave hold constraints on the ring inputs up to 144 ps
+    lower than the committed view, which is therefore the more demanding,
+    and moved every other arc by at most 12 ps. The stand-alone
+    constraints were not compared.
   - The worst slew at SS is 0.3129 ns against 0.32 ns, on a new net of the
     output column.
   - Mutants of the patched bench: 29 of 30 caught (2 more proved

@@ -678,10 +678,9 @@ PASS), and ``make eco-release`` wrote ``release/1.1`` with its manifest and
 found the tile's six views unchanged. ``cmp`` finds the LEF of release 1.1
 equal to release 1.0's.
 
-The ``power-corners`` table comes from the flow's own power session, which
-still reads the SPEF without the added scopes, as the final report does, so
-its top figures leave out the new nets' wire (sign-off, which reads a flat
-netlist, gives 140.339 mW at TT).
+The ``power-corners`` table reads sign-off's layout and SPEF, in which every
+new net has its wire (see the last section), and its TT figure is within
+0.001 mW of sign-off's own 140.339 mW.
 
 Figures
 ~~~~~~~
@@ -749,3 +748,93 @@ clock stage sit beside their flops and are not marked.
 
 .. image:: pictures/lin_top_eco_region.png
 
+Scopes in the report sessions
+-----------------------------
+
+After try 8 the flow's final report of the ECO (``do-6_report``) and the
+stage report of ``eco-final`` still read ``6_final.spef`` without the
+scopes, and warned for the new cells and for 94 new ring nets whose names
+the netlist copy had prefixed ``eco_`` (scope ``eco_u_ring``)::
+
+    [WARNING STA-1648] .../eco/6_final.spef line 1007988, instance u_clip/eco__380_:B not found.
+    [WARNING STA-1650] .../eco/6_final.spef line 1007784, net eco_u_ring/_2256_ not found.
+
+The final report writes ``6_final.odb``, ``.def``, ``.v`` and ``.spef``
+before it reads the SPEF, so the scopes could not go into its setup hook.
+Commit a8887ef wraps ``read_spef`` in both sessions
+(``flow/scripts/eco_report_scopes.tcl``). Its first call adds the cell
+scopes with ``eco_add_scopes`` and then the net scopes, and gives the stock
+command back. The final report gets it through ``eco_final_setup.tcl``,
+which the ECO passes as ``PRE_FINAL_REPORT_TCL``, so release 1.0's final
+report is untouched. Only ``eco-final`` ran again, on try 8's swapped
+database, in 384 s at 4 threads::
+
+    [INFO FLW-1014] ECO: 4 scopes added for the new cells' names and 1 for the new nets' names
+    eco-final: done in 384 s
+
+Neither session gave an STA-1648 or STA-1650 warning. The written views
+were compared by SHA-256 with those of the build before the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of the ECO
+     - Result
+   * - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.sdc``
+     - byte-identical
+   * - ``6_final.spef``
+     - identical but for its ``*DATE`` line
+   * - ``6_final.gds``
+     - identical once the 206 dates of its library and cell headers are
+       cleared
+
+``make power-corners`` needed no scope. Its session reads sign-off's
+layout and SPEF, and that SPEF divides names with ``|``, so a name such as
+``u_clip/eco__371_`` is found whole. ``report_parasitic_annotation`` in a
+copy of the session found the same 214 drivers without parasitics on the
+ECO at SS, TT and FF as on release 1.0 (210 dummy clock loads and 4 clock
+taps). Run again into a new folder, it gave the release 1.1 table byte for
+byte, and release 1.0's table came out unchanged too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - With the scopes
+   * - Final report, drivers without parasitics
+     - 527, and 312 partly
+     - 214 (release 1.0: 214)
+   * - Final report, setup WNS at SS
+     - +13.5 ps
+     - +13.5 ps
+   * - Final report, hold WNS at SS and FF
+     - +15.0 ps, +2.1 ps
+     - +25.5 ps, +6.2 ps
+   * - Final report, least slew slack
+     - 9.8 ps (150 ps limit)
+     - 7.1 ps (320 ps limit), the new net that sign-off gives at 0.3129 ns
+   * - Final report, least capacitance slack
+     - 16.6 fF
+     - 10.7 fF
+   * - Stage report, earliest top register at SS
+     - 480.7 ps
+     - 482.3 ps
+   * - Power corners, ``lin_top`` at SS, TT and FF
+     - 119.704, 140.338, 177.447 mW
+     - unchanged
+   * - Power corners, ``lin_top`` split at TT (internal, switching, leakage, macros)
+     - 18.667, 8.181, 0.407, 113.083 mW
+     - unchanged
+   * - Power corners, ``lin_tile`` at SS, TT and FF
+     - 5.046, 6.130, 8.116 mW
+     - unchanged
+
+Not changed, because each writes part of release 1.1: the Vt-swap choice
+session, which adds the cell scopes but not ``eco_u_ring`` and so still
+reads those 94 nets without wire, and the sessions of the Liberty views
+and stand-alone constraints, which add no scope. A copy of the SS view
+session with the scopes gave hold constraints on the ring inputs up to
+144 ps lower than the committed view, and every other arc within 12 ps.
+The stand-alone constraints were not compared, and sign-off was not run
+again, since its inputs did not change.
