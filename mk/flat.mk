@@ -7,13 +7,14 @@ FLAT_TILE_NETLIST ?= $(FLAT_TILE_RESULTS)/6_final.v
 FLAT_TILE_SPEF ?= $(FLAT_TILE_RESULTS)/6_final.spef
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_SDC ?= constraints/lin_top.func.sdc
 
 # Four threads in all, shared by the two corners' sessions
 FLAT_THREADS ?= 4
 
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --threads $(FLAT_THREADS) \
   --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) \
-  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF)
+  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --sdc $(FLAT_SDC)
 
 .PHONY: flat-timing clock-skew flat-timing-self-test
 

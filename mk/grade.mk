@@ -72,7 +72,8 @@ grade-retime:
 GRADE_TOP_WORK := $(CURDIR)/build/flow/lin_top_1250
 GRADE_TILE_RESULTS := $(GRADE_TILE_WORK)/results/asap7/lin_tile/base
 GRADE_TOP_VARS = $(GRADE_TILE_VARS) GRADE_TOP=1250 TOP_CONFIG=$(CURDIR)/flow/lin_top_1250/config.mk \
-  TOP_WORK=$(GRADE_TOP_WORK) TOP_TILE_RESULTS=$(GRADE_TILE_RESULTS) TOP_VIEW_DIR=$(GRADE_TILE_WORK)/views \
+  TOP_WORK=$(GRADE_TOP_WORK) TOP_TILE_RESULTS=$(GRADE_TILE_RESULTS) \
+  TOP_VIEW_DIR=$(if $(filter place,$(TOP_TILE_STAGE)),$(GRADE_TOP_WORK)/views,$(GRADE_TILE_WORK)/views) \
   TOP_RTL_FILES='$$(wildcard $(CURDIR)/$(GRADE_SRC)/rtl/lin_*.sv)' \
   TOP_SDC_FILES='$(CURDIR)/constraints/lin_top_1250.func.sdc $(CURDIR)/constraints/lin_top_1250.shift.sdc' \
   TOP_FINAL_INPUTS='$$(TOP_STAMPS)/top-eco $$(TOP_SCRIPT_DIR)/top_fill.tcl $$(TOP_SCRIPT_DIR)/top_final_setup.tcl $(GRADE_TILE_RESULTS)/6_final.gds'
@@ -81,9 +82,105 @@ GRADE_TOP_STAGES := tile-views synth floorplan place cts grt route eco final
 ifeq ($(GRADE_TOP),1250)
 top-synth: TOP_DONT_USE += *_ASAP7_75t_R *_ASAP7_75t_SL
 TOP_PLACE_INPUTS += $(TOP_SCRIPT_DIR)/grade_top_ports.tcl $(TOP_SCRIPT_DIR)/grade_top_scan_ends.tcl
+TOP_CTS_INPUTS += $(TOP_SCRIPT_DIR)/grade_top_cts_repair.tcl
 endif
 
 .PHONY: $(addprefix grade-top-,$(GRADE_TOP_STAGES))
 
 $(addprefix grade-top-,$(GRADE_TOP_STAGES)): grade-top-%: grade-source
 	$(MAKE) --no-print-directory top-$* $(GRADE_TOP_VARS)
+
+# Text views of the grade (abstract, Liberty a corner, stand-alone SDC) into
+# build/handoff_1250, where the grade's sign-off compares them with
+# release/2.0, and every view with its manifest once both levels are signed off
+GRADE_HANDOFF := build/handoff_1250
+GRADE_TOP_RESULTS := $(GRADE_TOP_WORK)/results/asap7/lin_top/base
+GRADE_HANDOFF_VARS = HANDOFF=$(GRADE_HANDOFF) TILE_HANDOFF_VIEWS=$(GRADE_TILE_WORK)/handoff_views \
+  TOP_HANDOFF_VIEWS=$(GRADE_TOP_WORK)/handoff_views \
+  TILE_HANDOFF_SDC='func:constraints/lin_tile_1250.func.sdc shift:constraints/lin_tile.shift.sdc' \
+  TOP_HANDOFF_SDC='func:constraints/lin_top_1250.func.sdc shift:constraints/lin_top_1250.shift.sdc' \
+  TILE_SIGNOFF_RUN=$(CURDIR)/build/signoff/lin_tile_1250.full TOP_SIGNOFF_RUN=$(CURDIR)/build/signoff/lin_top_1250.full
+
+.PHONY: grade-tile-handoff-views grade-top-handoff-views grade-handoff grade-handoff-check grade-lef-check \
+  grade-lef-check-self-test grade-release
+
+grade-tile-handoff-views: grade-source
+	$(MAKE) --no-print-directory tile-handoff-views $(GRADE_TILE_VARS) $(GRADE_HANDOFF_VARS)
+
+grade-top-handoff-views: grade-source
+	$(MAKE) --no-print-directory top-handoff-views $(GRADE_TOP_VARS) $(GRADE_HANDOFF_VARS)
+
+grade-handoff: grade-source
+	$(MAKE) --no-print-directory handoff $(GRADE_TOP_VARS) $(GRADE_HANDOFF_VARS)
+
+grade-handoff-check:
+	$(PYTHON) scripts/check_handoff.py --handoff $(GRADE_HANDOFF)
+
+# The grade is a drop-in part, so both abstracts must equal release 1.1's
+# byte for byte
+GRADE_LEF_PAIRS := release/lin_tile/lin_tile.lef:$(GRADE_HANDOFF)/lin_tile/lin_tile.lef \
+  release/1.1/lin_top/lin_top.lef:$(GRADE_HANDOFF)/lin_top/lin_top.lef
+
+grade-lef-check:
+	@failed=0; \
+	for pair in $(GRADE_LEF_PAIRS); do \
+	  released=$${pair%%:*}; built=$${pair#*:}; \
+	  if [ ! -f $$released ] || [ ! -f $$built ]; then echo "grade-lef-check: FAIL missing $$released or $$built"; failed=1; \
+	  elif diff -q $$released $$built > /dev/null; then echo "grade-lef-check: $$built equals $$released"; \
+	  else echo "grade-lef-check: FAIL $$built differs from $$released"; diff $$released $$built | head -10; failed=1; fi; \
+	done; \
+	[ $$failed = 0 ] && echo "grade-lef-check: PASS"
+
+# The check must fail on an abstract with one pin shape moved
+grade-lef-check-self-test:
+	@mkdir -p build/grade_1250/lef_self_test/lin_tile
+	@sed '0,/^ *RECT /s/^\( *RECT  *\)\([0-9]\)/\11\2/' release/lin_tile/lin_tile.lef > build/grade_1250/lef_self_test/lin_tile/lin_tile.lef
+	@if $(MAKE) --no-print-directory grade-lef-check GRADE_LEF_PAIRS=release/lin_tile/lin_tile.lef:build/grade_1250/lef_self_test/lin_tile/lin_tile.lef \
+	  > build/grade_1250/lef_self_test/log 2>&1; then \
+	  echo "grade-lef-check-self-test: FAIL (a changed abstract passed)"; exit 1; fi
+	@grep -q "FAIL .* differs from" build/grade_1250/lef_self_test/log || { echo "grade-lef-check-self-test: FAIL (no difference reported)"; exit 1; }
+	@echo "grade-lef-check-self-test: PASS"
+
+# Text views of release 2.0, checked against its manifest
+grade-release:
+	$(PYTHON) scripts/handoff_views.py release --handoff $(GRADE_HANDOFF) --release release/2.0 --tile-release release/2.0/lin_tile
+
+# Sign-off of the grade's levels. The top's levels check reads the tile's own
+# run, so run the tile's first.
+.PHONY: grade-signoff-tile grade-signoff-top grade-checks grade-check-targets
+
+grade-signoff-tile: grade-tile-handoff-views
+	$(SIGNOFF) run signoff/lin_tile_1250.toml -j $(SIGNOFF_JOBS) --out build/signoff/lin_tile_1250.full
+
+grade-signoff-top: grade-top-handoff-views
+	$(SIGNOFF) run signoff/lin_top_1250.toml -j $(SIGNOFF_JOBS) --out build/signoff/lin_top_1250.full
+
+# The project's own checks at 800 ps on the grade's databases and sign-off runs
+GRADE_CHECK_VARS = FLAT_TILE_RESULTS=$(GRADE_TILE_RESULTS) FLAT_TOP_RESULTS=$(GRADE_TOP_RESULTS) \
+  FLAT_SDC=constraints/lin_top_1250.func.sdc FLAT_OUT=build/flat_timing_1250 \
+  NETLIST=$(GRADE_TOP_RESULTS)/6_final.v TILE_NETLIST=$(GRADE_TILE_RESULTS)/6_final.v \
+  BENCH=$(GRADE_SRC)/tb/lin_top_reset_x_tb.sv RESET_GATE_OUT=build/reset_x_1250 \
+  SCAN_TILE_NETLIST=$(GRADE_TILE_RESULTS)/6_final.v SCAN_TOP_NETLIST=$(GRADE_TOP_RESULTS)/6_final.v \
+  POWER_TILE_RUN=build/signoff/lin_tile_1250.full POWER_TOP_RUN=build/signoff/lin_top_1250.full \
+  POWER_TILE_VIEWS=$(GRADE_TILE_WORK)/views POWER_OUT=build/power_1250 POWER_LIMITS=signoff/lin_top_1250.limits.toml \
+  POWER_CONFIG_lin_top=flow/lin_top_1250/config.mk
+GRADE_CHECKS := reset-check-gate flat-timing clock-skew scan-shift grade-check-targets power-corners
+
+grade-checks:
+	@failed=""; \
+	for step in $(GRADE_CHECKS); do \
+	  echo "== grade-checks: $$step"; \
+	  $(MAKE) --no-print-directory $$step $(GRADE_CHECK_VARS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "grade-checks: failed:$$failed"; exit 1; fi; \
+	echo "grade-checks: every check passed"
+
+# SLVT share per level, channels and tuning-word latency. The grade keeps
+# release 1.0's outline, so the tile's starting utilization is not a target
+# of the grade.
+grade-check-targets:
+	@for item in slvt channels latency; do \
+	  $(PYTHON) scripts/check_targets.py --only $$item --tile-odb $(GRADE_TILE_RESULTS)/6_final.odb \
+	    --top-odb $(GRADE_TOP_RESULTS)/6_final.odb --tile-floorplan $(GRADE_TILE_RESULTS)/2_floorplan.odb \
+	    --bench build/signoff/lin_top_1250.full/report.json || exit 1; \
+	done

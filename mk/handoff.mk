@@ -8,15 +8,22 @@ TOP_SIGNOFF_RUN := $(CURDIR)/build/signoff/lin_top.full
 TILE_SIGNOFF_RUN := $(CURDIR)/build/signoff/lin_tile.full
 SRAM_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
+# The committed SDC of each mode, as mode:file, where a level's differ from
+# constraints/LEVEL.MODE.sdc
+TILE_HANDOFF_SDC ?=
+TOP_HANDOFF_SDC ?=
+
 # Stand-alone SDC of each mode, written from the committed one on the routed
 # database with the flow's own extraction, so that it needs no sign-off run.
 # $(1) ORFS command, $(2) level, $(3) database, $(4) SPEF, $(5) views folder,
-# $(6) macro Liberty a corner
+# $(6) macro Liberty a corner, $(7) the committed SDC of each mode as
+# mode:file, by default constraints/LEVEL.MODE.sdc
 define standalone_sdc
-	for mode in func shift; do \
+	for pair in $(or $(7),func:constraints/$(2).func.sdc shift:constraints/$(2).shift.sdc); do \
+	  mode=$${pair%%:*}; \
 	  rm -f $(5)/$(2).$$mode.sdc; \
 	  $(1) run RUN_SCRIPT=$(CURDIR)/scripts/standalone_sdc.tcl RUN_LOG_NAME_STEM=standalone_sdc_$$mode \
-	    SDC_LEVEL=$(2) SDC_MODE=$$mode SDC_SOURCE=$(CURDIR)/constraints/$(2).$$mode.sdc \
+	    SDC_LEVEL=$(2) SDC_MODE=$$mode SDC_SOURCE=$(CURDIR)/$${pair#*:} \
 	    SDC_OUTPUT=$(5)/$(2).$$mode.sdc SDC_ODB=$(3) SDC_SPEF=$(4) \
 	    SDC_EXTRA_LIBS='$(6)' || exit 1; \
 	  [ -s $(5)/$(2).$$mode.sdc ] || { echo "$(2): no stand-alone $$mode SDC"; exit 1; }; \
@@ -35,7 +42,7 @@ top-handoff-views: top-final
 	    TOP_HANDOFF_CORNER=$$corner TOP_HANDOFF_VIEWS=$(TOP_HANDOFF_VIEWS) || exit 1; \
 	done
 	@$(call standalone_sdc,$(TOP_ORFS),lin_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(TOP_HANDOFF_VIEWS), \
-	  $(foreach corner,slow fast typical,$(corner) {$(SRAM_LIBERTY) $(TOP_VIEW_DIR)/lin_tile_$(corner).lib}))
+	  $(foreach corner,slow fast typical,$(corner) {$(SRAM_LIBERTY) $(TOP_VIEW_DIR)/lin_tile_$(corner).lib}),$(TOP_HANDOFF_SDC))
 	$(PYTHON) scripts/handoff_views.py views --level lin_top --out $(HANDOFF) $(HANDOFF_LEVELS)
 
 # The tile's abstract and Liberty come from tile-views; its text views go to
@@ -43,7 +50,7 @@ top-handoff-views: top-final
 tile-handoff-views: tile-views
 	@mkdir -p $(TILE_HANDOFF_VIEWS)
 	@$(call standalone_sdc,$(TILE_ORFS),lin_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,$(TILE_HANDOFF_VIEWS), \
-	  slow {} fast {} typical {})
+	  slow {} fast {} typical {},$(TILE_HANDOFF_SDC))
 	$(PYTHON) scripts/handoff_views.py views --level lin_tile --out $(HANDOFF) $(HANDOFF_LEVELS)
 
 HANDOFF_LEVELS = --tile-results $(TILE_RESULTS) --tile-views $(TILE_VIEWS) --tile-sdc $(TILE_HANDOFF_VIEWS) \

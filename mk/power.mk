@@ -4,13 +4,16 @@ POWER_OUT ?= build/power
 POWER_TILE_RUN ?= build/signoff/lin_tile.full
 POWER_TOP_RUN ?= build/signoff/lin_top.full
 POWER_TILE_VIEWS ?= build/flow/lin_tile/views
+POWER_LIMITS ?= signoff/lin_top.limits.toml
+POWER_CONFIG_lin_tile ?= flow/lin_tile/config.mk
+POWER_CONFIG_lin_top ?= flow/lin_top/config.mk
 POWER_CORNERS := SS TT FF
 POWER_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POWER_SRAM_LIBERTY = $(POWER_NLDM)/fakeram_256x128.lib
 
 # Standard cells of a level at a corner, in the Vts of its flow
 # $(1) level, $(2) corner
-power_vts = $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/$(1)/config.mk)
+power_vts = $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(POWER_CONFIG_$(1)))
 power_cells = $(foreach vt,$(call power_vts,$(1)),$(addprefix $(POWER_NLDM)/asap7sc7p5t_, \
   AO_$(vt)_$(2)_nldm_211120.lib.gz INVBUF_$(vt)_$(2)_nldm_220122.lib.gz OA_$(vt)_$(2)_nldm_211120.lib.gz \
   SEQ_$(vt)_$(2)_nldm_220123.lib SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz))
@@ -27,7 +30,7 @@ power_run_lin_top = $(POWER_TOP_RUN)
 POWER_COMBINATIONAL = sed -E 's/timing_type\s*:\s*"?(rising|falling)_edge"?/timing_type : combinational/'
 
 # Every file that the six runs read
-POWER_INPUTS = scripts/power_corners.tcl signoff/lin_top.limits.toml $(POWER_SRAM_LIBERTY) \
+POWER_INPUTS = scripts/power_corners.tcl $(POWER_LIMITS) $(POWER_SRAM_LIBERTY) \
   $(foreach level,lin_tile lin_top,$(foreach file,activity/activity.tcl layout/final.odb power/ports.sdc, \
     $(power_run_$(level))/$(file)) $(foreach corner,$(POWER_CORNERS), \
     $(power_run_$(level))/parasitics/$(corner).spef $(call power_cells,$(level),$(corner)))) \
@@ -107,10 +110,10 @@ $(POWER_OUT)/lin_tile_%.log: scripts/power_corners.tcl mk/power.mk $(POWER_TILE_
 # Each tile counts with its own figure at the same corner, and each SRAM with
 # its Liberty power and the allowance in the sign-off configuration
 $(POWER_OUT)/lin_top_%.log: $(POWER_OUT)/lin_tile_%.log scripts/power_corners.tcl mk/power.mk $(POWER_TOP_RUN)/layout/final.odb \
-  $(POWER_TOP_RUN)/parasitics/%.spef $(POWER_TOP_RUN)/activity/activity.tcl signoff/lin_top.limits.toml
+  $(POWER_TOP_RUN)/parasitics/%.spef $(POWER_TOP_RUN)/activity/activity.tcl $(POWER_LIMITS)
 	@mkdir -p $(POWER_OUT)/views
 	@$(POWER_COMBINATIONAL) $(call power_tile_view,$*) > $(POWER_OUT)/views/lin_tile_$*.lib
 	@$(POWER_COMBINATIONAL) $(POWER_SRAM_LIBERTY) > $(POWER_OUT)/views/fakeram_256x128_$*.lib
 	$(call power_run,lin_top,$*,POWER_TILE_MW=$$(awk '$$1 == "RESULT" {print $$4}' $<) POWER_SRAM_MW=$(power_sram_mw))
 
-power_sram_mw = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/lin_top.limits.toml", "rb"))["power"]["macro_mw"]["fakeram_256x128"])')
+power_sram_mw = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(POWER_LIMITS)", "rb"))["power"]["macro_mw"]["fakeram_256x128"])')

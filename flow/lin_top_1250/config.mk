@@ -24,6 +24,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/grade_top_scan_ends.tcl
 export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/grade_top_ports.tcl
 
 # Clock tree
+# The repair after the tree first puts the advance nets on LVT
+export POST_CTS_TCL = $(TOP_SCRIPTS)/grade_top_cts_repair.tcl
 export TOP_REPAIR_SDC = $(PROJECT_DIR)/constraints/lin_top_1250.func.sdc
 
 # Routing
