@@ -286,9 +286,87 @@ the ECO's own tries, as the ECO record gives them (``runs/eco_clip_flag.rst``).
        and the stage report of ``eco-final`` add the same scopes, and the
        scope ``eco_u_ring`` of 94 renamed ring nets, when they first read
        the SPEF, which the final report does after writing its views
-       (commit a8887ef). ``make power-corners`` needs no scope, because
+       (commit b05f2cf). ``make power-corners`` needs no scope, because
        sign-off's SPEF divides names with ``|`` and so each new name is
        found whole. The choice session still reads the 94 ``eco_u_ring``
        nets without wire.
      - sign-off ``electrical`` on try 8, and ``make eco-final`` run again
        on try 8 (no STA-1648 or STA-1650 warning, views unchanged)
+
+Release 2.0: 1.25 GHz grade
+---------------------------
+
+The plan of the 1.25 GHz grade was reviewed before any of its work, on
+release 1.0's and 1.1's records: G1 to G4 by that review. G5 and G6 were
+found by the grade's first step, which timed release 1.1 at 800 ps
+(``runs/grade_1250_retime.rst``), and by its first bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The tile's first filter stage (edge 6 to 7) is -77.8 ps at 800 ps.
+       SLVT on half the cells gained only 38 ps at 889 ps, moving the
+       rounding helps the wrong stage, and an added stage fails the bench,
+       which checks block j at the valid of block j + 12.
+     - critical
+     - A window register copy for each branch, synthesis to LVT only, and
+       the filters' saturation moved from edge 8 into edge 9, with no added
+       stage. Partial-product reduction stays in edge 7, because edge 8 had
+       no room (-58.2 ps) until the saturation left it.
+     - ``make grade-retime``, grade tile sign-off ``timing``, flat timing
+   * - G2
+     - The port paths lose the full 89 ps: ``tune_in[13]``,
+       ``sample_out[79]`` and ``scan_out[11]`` go to -46.6, -46.0 and
+       -56.2 ps. Only 9 of 16 tuning-word port registers and 303 of 501
+       output cells sat in their strips.
+     - serious
+     - Port registers placed beside their pins after global placement, the
+       clip compares on their own copies of the output words, each core
+       chain ending on its flop nearest its ``scan_out`` pin, and SLVT
+       allowed at the top within 25%.
+     - grade top sign-off ``timing``, flat timing
+   * - G3
+     - Hold buffers appear only from the clock tree on, the top's LVT
+       drivers arrive about 14% earlier at FF, and tiles 8 and 10 (91.6 and
+       91.7 ps FF hold) bound the budget.
+     - serious
+     - Minimum input budgets of 30, 60 and 5 ps on the broadcast, window and
+       scan inputs, from release 1.1's flat FF arrivals less 45 ps, set a
+       second time from the grade's own top. The hold buffers are counted at
+       the clock tree and the global route.
+     - flat timing (hold at FF at every tile, setup at SS at every tile)
+   * - G4
+     - The grade would have been outside the one-go build, and the releases
+       one after another take about 7 h 45 min.
+     - moderate
+     - ``make signoff`` builds every level, the grade beside the releases,
+       planned near 5 h 30 min and measured.
+     - ``make signoff`` run record
+   * - G5
+     - The top's edge 4 misses by 73.9 ps at 800 ps. One fraction bit of the
+       edge-3 register selects a partial-product row of all 16 slope
+       products, and four buffer levels of fan-out 20, 9, 35 and 36 take
+       about 370 ps of the path.
+     - critical
+     - A copy of the edge-3 fraction register for each group of
+       coefficients, in ``eco/grade_1250/``.
+     - ``make grade-retime``, grade top sign-off ``timing``
+   * - G6
+     - At exactly 800 ps every second rising edge of ``ring_clk`` in the
+       testbench (18 + 20m ns) falls on a rising edge of ``clk``
+       (0.4 + 0.8k ns), so the bench's own count of the edges around a core
+       reset can differ by one from the design's. The runs ``core_reset``
+       and ``clip_reset`` fail with "sample_out_valid is 1 in core reset",
+       with and without the grade's patches, and pass at 799 and 801 ps.
+     - serious
+     - None in the design. The bench is fixed for this release and is not
+       edited, so the two runs stand in ``signoff/pending``, with coverage
+       and mutants, which sign-off runs only when every run passes.
+     - grade sign-off ``bench``

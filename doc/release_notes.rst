@@ -77,7 +77,7 @@ What was run and what was not
   ECO, which is release 1.0's.
 
 Final report with the scopes
-  Commit a8887ef gives the ECO's final report and stage report the scopes
+  Commit b05f2cf gives the ECO's final report and stage report the scopes
   of the new cells' and nets' names (case E12 of :doc:`design_review`), and
   ``make eco-final`` ran again on the swapped database of try 8, in 6 min
   24 s. ``6_final.odb``, ``6_final.def``, ``6_final.v`` and

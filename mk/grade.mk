@@ -97,7 +97,7 @@ GRADE_HANDOFF := build/handoff_1250
 GRADE_TOP_RESULTS := $(GRADE_TOP_WORK)/results/asap7/lin_top/base
 GRADE_HANDOFF_VARS = HANDOFF=$(GRADE_HANDOFF) TILE_HANDOFF_VIEWS=$(GRADE_TILE_WORK)/handoff_views \
   TOP_HANDOFF_VIEWS=$(GRADE_TOP_WORK)/handoff_views \
-  TILE_HANDOFF_SDC='func:constraints/lin_tile_1250.func.sdc shift:constraints/lin_tile.shift.sdc' \
+  TILE_HANDOFF_SDC='func:constraints/lin_tile_1250.func.sdc shift:constraints/lin_tile_1250.shift.sdc' \
   TOP_HANDOFF_SDC='func:constraints/lin_top_1250.func.sdc shift:constraints/lin_top_1250.shift.sdc' \
   TILE_SIGNOFF_RUN=$(CURDIR)/build/signoff/lin_tile_1250.full TOP_SIGNOFF_RUN=$(CURDIR)/build/signoff/lin_top_1250.full
 

@@ -761,7 +761,7 @@ the netlist copy had prefixed ``eco_`` (scope ``eco_u_ring``)::
 
 The final report writes ``6_final.odb``, ``.def``, ``.v`` and ``.spef``
 before it reads the SPEF, so the scopes could not go into its setup hook.
-Commit a8887ef wraps ``read_spef`` in both sessions
+Commit b05f2cf wraps ``read_spef`` in both sessions
 (``flow/scripts/eco_report_scopes.tcl``). Its first call adds the cell
 scopes with ``eco_add_scopes`` and then the net scopes, and gives the stock
 command back. The final report gets it through ``eco_final_setup.tcl``,

@@ -13,7 +13,7 @@ sdc = ["constraints/lin_tile_1250.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lin_tile.shift.sdc"]
+sdc = ["constraints/lin_tile_1250.shift.sdc"]
 
 # Port budgets of the tile at 800 ps. The minimum input budgets come from
 # the earliest arrivals at FF in flat timing (specification, 1.25 GHz grade).
@@ -58,7 +58,27 @@ name = ["clk"]
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 
-# Scan shift runs at 10 ns, so test ports get 4 ns as at the top
+# Scan shift runs at 10 ns, so test ports get 4 ns as at the top. The data
+# and scan inputs keep their functional minimum budgets, because the top
+# drives them from the same registers.
+[[timing.port]]
+name = ["coef*", "tag_bypass", "tag_sign*"]
+modes = ["shift"]
+input_ns = [0.03, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["window*"]
+modes = ["shift"]
+input_ns = [0.06, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.005, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
