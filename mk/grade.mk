@@ -184,3 +184,28 @@ grade-check-targets:
 	    --top-odb $(GRADE_TOP_RESULTS)/6_final.odb --tile-floorplan $(GRADE_TILE_RESULTS)/2_floorplan.odb \
 	    --bench build/signoff/lin_top_1250.full/report.json || exit 1; \
 	done
+
+# The grade alone from a clean checkout: both levels to GDS, their sign-off,
+# the project's checks at 800 ps and the hand-off. The tile's sign-off runs
+# beside the top's flow, which needs only the tile's views. Every step runs,
+# and the target fails at the end if any of them failed.
+GRADE_STEPS := grade-signoff-top grade-checks grade-handoff grade-handoff-check grade-lef-check grade-lef-check-self-test
+
+.PHONY: signoff-1250
+
+signoff-1250:
+	@failed=""; mkdir -p build/grade_1250; \
+	echo "== signoff-1250: grade-tile-views"; \
+	$(MAKE) --no-print-directory grade-tile-views || failed="$$failed grade-tile-views"; \
+	echo "== signoff-1250: grade-signoff-tile, beside grade-top-handoff-views"; \
+	{ $(MAKE) --no-print-directory grade-signoff-tile > build/grade_1250/signoff-tile.log 2>&1; \
+	  echo $$? > build/grade_1250/signoff-tile.rc; } & tile=$$!; \
+	$(MAKE) --no-print-directory grade-top-handoff-views || failed="$$failed grade-top-handoff-views"; \
+	wait $$tile; cat build/grade_1250/signoff-tile.log; \
+	[ "$$(cat build/grade_1250/signoff-tile.rc)" = 0 ] || failed="$$failed grade-signoff-tile"; \
+	for step in $(GRADE_STEPS); do \
+	  echo "== signoff-1250: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1250: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1250: every step passed"

@@ -42,9 +42,11 @@ for {set round 1} {$round <= 2} {incr round} {
     set name clock_leaf_${round}_$count
     incr count
 
-    # Find the leaf's driver and its input
+    # Find the leaf's driver and its input. The net is taken from a sink pin,
+    # because a name with escaped brackets is not found by name.
+    set leaf [get_nets -of_objects [lindex $pins 0]]
     set driver ""
-    foreach term [[$block findNet $net] getITerms] {
+    foreach term [[sta::sta_to_db_net $leaf] getITerms] {
       if {[$term isOutputSignal]} {
         set driver [$term getInst]
       }
@@ -54,7 +56,7 @@ for {set round 1} {$round <= 2} {incr round} {
       set input [$driver findITerm A]
     }
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $net] -load_pins $pins \
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $leaf -load_pins $pins \
         -location [list $x $y] -buffer_name $name -net_name $name
       continue
     }
