@@ -27,6 +27,9 @@ help:
 	@echo "make top-place     top through placement"
 	@echo "make eco-verify    model, bench, coverage and mutants of the release 1.1 patch"
 	@echo "make eco-final     release 1.1: the ECO stages on the release 1.0 top"
+	@echo "make grade-verify  model, bench, coverage and mutants of the 1.25 GHz grade"
+	@echo "make signoff-1250  the 1.25 GHz grade: both levels, sign-off, checks and hand-off"
+	@echo "make signoff       every level of every release, in one go"
 
 # Tools the project needs
 tools:
@@ -129,12 +132,14 @@ eco-pictures:
 	  ECO_PICTURE_CELLS=$(ECO_RESULTS)/7_2_place_cells.txt ECO_PICTURE_NETS=$(if $(filter held,$(ECO_ROUTE_METHOD)),$(ECO_RESULTS)/7_4_routed_nets.txt) \
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -no_init -exit flow/scripts/eco_picture.tcl
 
-# Every level from a clean checkout to GDS with its text views, which sign-off
-# compares with release/, sign-off of the tile and then the top, the project's
-# own checks, and the hand-off of both levels. The tile's sign-off runs beside
-# the top's flow, which needs only the tile's views, so that the two together
-# use about 14 of the 15 cores. Every step runs, and the target fails at the
-# end if any of them failed.
+# Every level of every release from a clean checkout to GDS with its text
+# views, which sign-off compares with release/, sign-off of the tile and then
+# the top, the project's own checks, and the hand-off of both levels. The
+# tile's sign-off runs beside the top's flow, which needs only the tile's
+# views. The 1.25 GHz grade (signoff-1250) runs beside releases 1.0 and 1.1
+# from the start, at the same pinned thread counts, because the flows keep
+# their 8 threads busy only in parts of each step. Every step runs, and the
+# target fails at the end if any of them failed.
 SIGNOFF_CHECKS := reset-check check-targets scan-shift scan-shift-self-test flat-timing clock-skew flat-timing-self-test power-corners
 
 .PHONY: signoff signoff-tile signoff-top
@@ -147,6 +152,8 @@ signoff-top: top-final top-bumps-check
 
 signoff:
 	@failed=""; mkdir -p build; \
+	echo "== signoff: signoff-1250, the 1.25 GHz grade, beside releases 1.0 and 1.1, log in build/signoff-1250.log"; \
+	$(MAKE) --no-print-directory signoff-1250 > build/signoff-1250.log 2>&1 & grade=$$!; \
 	echo "== signoff: tile-views"; \
 	$(MAKE) --no-print-directory tile-views || failed="$$failed tile-views"; \
 	echo "== signoff: tile-handoff-views and signoff-tile, beside top-handoff-views"; \
@@ -169,5 +176,8 @@ signoff:
 	  echo "== signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "== signoff: waiting for signoff-1250"; \
+	wait $$grade || failed="$$failed signoff-1250"; \
+	cat build/signoff-1250.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -160,7 +160,7 @@ GRADE_CHECK_VARS = FLAT_TILE_RESULTS=$(GRADE_TILE_RESULTS) FLAT_TOP_RESULTS=$(GR
   FLAT_SDC=constraints/lin_top_1250.func.sdc FLAT_OUT=build/flat_timing_1250 \
   NETLIST=$(GRADE_TOP_RESULTS)/6_final.v TILE_NETLIST=$(GRADE_TILE_RESULTS)/6_final.v \
   BENCH=$(GRADE_SRC)/tb/lin_top_reset_x_tb.sv RESET_GATE_OUT=build/reset_x_1250 \
-  SCAN_TILE_NETLIST=$(GRADE_TILE_RESULTS)/6_final.v SCAN_TOP_NETLIST=$(GRADE_TOP_RESULTS)/6_final.v \
+  SCAN_TILE_NETLIST=$(GRADE_TILE_RESULTS)/6_final.v SCAN_TOP_NETLIST=$(GRADE_TOP_RESULTS)/6_final.v SCAN_OUT=build/scan_shift_1250 \
   POWER_TILE_RUN=build/signoff/lin_tile_1250.full POWER_TOP_RUN=build/signoff/lin_top_1250.full \
   POWER_TILE_VIEWS=$(GRADE_TILE_WORK)/views POWER_OUT=build/power_1250 POWER_LIMITS=signoff/lin_top_1250.limits.toml \
   POWER_CONFIG_lin_top=flow/lin_top_1250/config.mk

@@ -3,7 +3,8 @@
 # Either netlist can be a placed database (.odb) while the routed one is not built
 SCAN_TILE_NETLIST ?= build/flow/lin_tile/results/asap7/lin_tile/base/6_final.v
 SCAN_TOP_NETLIST ?= build/flow/lin_top/results/asap7/lin_top/base/6_final.v
-SCAN_SHIFT_ARGS = --tile-netlist $(SCAN_TILE_NETLIST) --netlist $(SCAN_TOP_NETLIST) --jobs 4
+SCAN_OUT ?= build/scan_shift
+SCAN_SHIFT_ARGS = --tile-netlist $(SCAN_TILE_NETLIST) --netlist $(SCAN_TOP_NETLIST) --jobs 4 --out $(SCAN_OUT)
 
 .PHONY: scan-shift scan-shift-self-test
 
