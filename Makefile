@@ -18,7 +18,7 @@ include $(wildcard mk/*.mk)
 .PHONY: reset-check reset-check-self-test help test verify flow-check flow-check-steps model-test vectors bench mutants early top-early check-floorplan tools
 
 help:
-	@echo "make test          what CI runs: model, bench, tile placement and checks"
+	@echo "make test          what CI runs: model, bench, placement and checks of every release"
 	@echo "make model-test    self-test of the reference model"
 	@echo "make vectors       regenerate tests/cases from the model"
 	@echo "make bench         sign-off bench and design checks at both levels"
@@ -99,14 +99,16 @@ flow-check-steps: tile-gpl-check check-floorplan-selftest check-floorplan early 
 # What CI runs: the three groups side by side, each with a log of its own
 test:
 	@mkdir -p build/ci
-	@echo "test: verify, flow-check and eco-verify side by side, logs in build/ci"
+	@echo "test: verify, flow-check, eco-verify and grade-ci side by side, logs in build/ci"
 	@( set -o pipefail; $(MAKE) --no-print-directory verify 2>&1 | tee build/ci/verify.log | sed -u 's/^/[verify] /' ) & verify=$$!; \
 	( set -o pipefail; $(MAKE) --no-print-directory flow-check 2>&1 | tee build/ci/flow.log | sed -u 's/^/[flow] /' ) & flow=$$!; \
 	( set -o pipefail; $(MAKE) --no-print-directory eco-verify 2>&1 | tee build/ci/eco.log | sed -u 's/^/[eco] /' ) & eco=$$!; \
+	( set -o pipefail; $(MAKE) --no-print-directory grade-ci 2>&1 | tee build/ci/grade.log | sed -u 's/^/[grade] /' ) & grade=$$!; \
 	failed=0; passed=0; \
 	if wait $$verify; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: verify failed"; fi; \
 	if wait $$flow; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: flow-check failed"; fi; \
 	if wait $$eco; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: eco-verify failed"; fi; \
+	if wait $$grade; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: grade-ci failed"; fi; \
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed = 0
 

@@ -209,3 +209,23 @@ signoff-1250:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-1250: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1250: every step passed"
+
+# What CI runs on the grade: the model, the bench, coverage and mutants at
+# both levels, the tile through placement with sign-off's early checks, and
+# the top's early checks on its synthesized netlist with views of the placed
+# tile
+.PHONY: grade-early grade-top-early grade-ci
+
+grade-early: grade-source
+	$(MAKE) --no-print-directory grade-tile-place
+	$(SIGNOFF) run signoff/lin_tile_1250.toml -j 4 --early $(GRADE_TILE_RESULTS:$(CURDIR)/%=%)/3_place.odb \
+	  --out build/signoff/lin_tile_1250.early
+
+grade-top-early: grade-source
+	$(MAKE) --no-print-directory grade-top-synth TOP_TILE_STAGE=place
+	$(SIGNOFF) run signoff/lin_top_1250.toml -j 4 -D tile_views=build/flow/lin_top_1250/views \
+	  --early build/flow/lin_top_1250/results/asap7/lin_top/base/1_2_yosys.v --out build/signoff/lin_top_1250.early
+
+grade-ci: grade-source
+	$(MAKE) --no-print-directory grade-verify grade-lef-check-self-test
+	$(MAKE) --no-print-directory grade-early grade-top-early
