@@ -199,3 +199,30 @@ column.
      - 0
      - 0 in the held-net route, 82 corner spacing in sign-off
      - 352 cells added, 34 removed, none moved; 878 nets routed
+   * - `Release 1.1 timed at 800 ps, flat <grade_1250_retime.rst>`_
+     - be291d9
+     - timing of the routed netlists of release 1.1 only
+     - -77.8 ps (tile edge 7)
+     - -118,519 ps over 3,370 endpoints
+     - +6.2 ps
+     - not run
+     - not run
+     - release 1.1 as built
+   * - `Grade tile at 800 ps <grade_1250_tile.rst>`_
+     - c96e9ce
+     - GDS, sign-off (every layout, timing, power and IR check passes)
+     - +6.4 ps in sign-off
+     - 0
+     - +7.6 ps in sign-off
+     - 0
+     - 0
+     - 3,270 um2 of cells, 75.1% of the core
+   * - `Grade top at 800 ps <grade_1250_top.rst>`_
+     - a31ab1d
+     - GDS, flat timing, skew and scan shift
+     - +20.9 ps (flow), +3.7 ps flat (``tune_in[14]``)
+     - 0
+     - +10.5 ps (flow), +7.0 ps flat
+     - 0
+     - 0 in the router
+     - 29,532 cells of the top, 528,968 um of wire
