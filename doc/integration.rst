@@ -600,3 +600,18 @@ The items below are limits of the hand-off rather than misses.
        commit 7b9cddf it also rebuilt release 1.1's ECO with the same
        figures and route checksum, and every step passed, the ECO's
        sign-off included, in 5 h 4 min. See :doc:`release_notes`.
+
+1.25 GHz grade
+--------------
+
+Release 2.0 runs ``clk`` at 800 ps and keeps the outline, pins, abstracts,
+ports and port budgets in ps of release 1.1, so the chip's floorplan,
+routing and port constraints do not change. At 800 ps the budgets leave
+417 ps from a sample input port to its register, 284 ps from a
+tuning-word port and 329 ps from an output register to its port. Flat
+timing of the grade meets them with +3.7 ps at ``tune_in[14]`` as the
+least. The tile draws 7.741 mW at TT at the sustained workload, against
+6.130 mW in release 1.0, and the SRAMs are taken at 5.6 mW each for IR
+drop. Release 2.0 is not signed off; its open items are listed in
+:doc:`release_notes`. Its Liberty views and stand-alone SDCs are in
+``release/2.0`` and carry the grade's timing.

@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz grade of Kasolite-LIN for a 20 GS/s version of
+the digitizer: 16 samples a cycle at 800 ps at SS, with release 1.1's
+function, ports, outline, pins, abstracts and latency. It is not signed off.
+Both levels are routed, flat timing at 800 ps is met at every tile, and the
+abstracts of both levels equal release 1.1's byte for byte.
+
+The request
+  A speed grade of the released block that drops into the same place on
+  the chip, at 800 ps, with the same port budgets in ps.
+
+The changes
+  A window register copy for each tile branch, the filters' saturation
+  moved from edge 8 into edge 9, a fraction register copy for each
+  coefficient, and the clip compares on their own copies of the output
+  words, all as patches in ``eco/grade_1250/``. Synthesis to LVT only, the
+  tile's minimum input budgets of 30, 60 and 5 ps, the port registers
+  beside their pins, and each core chain ending on its flop nearest its
+  ``scan_out`` pin. Releases 1.0 and 1.1 build from unchanged files, except
+  shared targets that now take another level's constraints and limits
+  with the releases' files as defaults, and ``top_clock_leaves.tcl``, which
+  finds a leaf net from its sink pin.
+
+Figures, release 1.1 timed at 800 ps against the grade
+  (``runs/grade_1250_retime.rst``, ``runs/grade_1250_tile.rst``,
+  ``runs/grade_1250_top.rst``)
+
+  ================================  =================  ==================
+  Figure                            Release 1.1        Grade
+  ================================  =================  ==================
+  Tile setup, extracted             -77.8 ps           +6.4 ps
+  Flat setup, tile inputs           -68.0 ps           +14.1 ps
+  Flat setup, ports                 -70.1 ps           +3.7 ps
+  Flat hold at FF                   +6.2 ps            +7.0 ps
+  Core skew, SS and FF              71.7, 47.5 ps      75.8, 45.2 ps
+  Tile power at TT                  6.130 mW           7.741 mW
+  ================================  =================  ==================
+
+What was run and what was not
+  Both levels to GDS, sign-off of both with ``--record``, flat timing,
+  clock skew, scan shift and the reset check on the netlist at 800 ps.
+  Not run yet: ``--release``, power corners, check-targets, the hand-off
+  manifest, and ``make signoff`` in one go with the grade.
+
+Open
+  The fixed bench fails ``core_reset`` and ``clip_reset`` at exactly
+  800 ps on a race between its two clocks (design review G6), which also
+  holds back coverage, mutants and gate-level runs. The top misses the
+  clock slew limit of 60 ps at TT on 3 ring clock pins (63.6 ps), and its
+  ``levels`` check must run again after the tile's run. The second pass
+  of the tile input budgets (40 and 45 ps) is computed but not built.
+
 Release 1.1
 -----------
 

@@ -15,6 +15,22 @@ lin_tile,setup_slack_ns,0.011164
 lin_tile,synth_cells,23507
 lin_tile,timed_endpoints,5698
 lin_tile,wire_length_um,70778
+lin_tile_1250,bench_blocks_per_cycle,1
+lin_tile_1250,bench_tune_latency_cycles,6
+lin_tile_1250,bench_workload_end_ns,6211.2
+lin_tile_1250,bench_workload_start_ns,3731.2
+lin_tile_1250,cell_area_um2,3270.09
+lin_tile_1250,core_area_um2,4356.14
+lin_tile_1250,die_area_um2,4670.68
+lin_tile_1250,excepted_endpoints,0
+lin_tile_1250,exceptions,1
+lin_tile_1250,hold_slack_ns,0.007598
+lin_tile_1250,period_ns,0.8
+lin_tile_1250,power_mw,7.74083
+lin_tile_1250,setup_slack_ns,0.006407
+lin_tile_1250,synth_cells,28398
+lin_tile_1250,timed_endpoints,6458
+lin_tile_1250,wire_length_um,82156.4
 lin_top,bench_blocks_per_cycle,1
 lin_top,bench_tune_latency_cycles,6
 lin_top,bench_workload_end_ns,6487
@@ -32,6 +48,23 @@ lin_top,setup_slack_ns,0.01274
 lin_top,synth_cells,17073
 lin_top,timed_endpoints,21376
 lin_top,wire_length_um,518215
+lin_top_1250,bench_blocks_per_cycle,1
+lin_top_1250,bench_tune_latency_cycles,6
+lin_top_1250,bench_workload_end_ns,6211.2
+lin_top_1250,bench_workload_start_ns,3731.2
+lin_top_1250,cell_area_um2,4159.03
+lin_top_1250,core_area_um2,131443
+lin_top_1250,die_area_um2,133165
+lin_top_1250,excepted_endpoints,2728
+lin_top_1250,exceptions,18
+lin_top_1250,hold_slack_ns,0.008068
+lin_top_1250,max_delays_ns,10.8
+lin_top_1250,period_ns,0.8
+lin_top_1250,power_mw,47.7132
+lin_top_1250,setup_slack_ns,0.020891
+lin_top_1250,synth_cells,18444
+lin_top_1250,timed_endpoints,22874
+lin_top_1250,wire_length_um,528810
 lin_top_eco,bench_blocks_per_cycle,1
 lin_top_eco,bench_tune_latency_cycles,6
 lin_top_eco,bench_workload_end_ns,6487

@@ -1,6 +1,9 @@
 # Kasolite-LIN
 
-Release 1.1, commit 50c26c9, adds a clip flag to the register ring as an ECO
+Release 2.0 is the 1.25 GHz grade of the same block (800 ps at SS), a
+drop-in part with release 1.1's function, ports, outline, pins and
+abstracts. It is built and routed at both levels but is not signed off: see
+[Release 2.0](#release-20-the-125-ghz-grade) below. Release 1.1, commit 50c26c9, adds a clip flag to the register ring as an ECO
 on the routed top of release 1.0 and is signed off ([release notes](doc/release_notes.rst),
 [ECO record](runs/eco_clip_flag.rst)). Release 1.0, commit 623c079, is signed
 off at both levels and stays as released.
@@ -152,6 +155,38 @@ bench of release 1.1 leaves the first of them and one in the clip clear
 (`clear_failed` stuck at 0), which only a ring master that drops its request
 during a clear could show (see the [integration notes](doc/integration.rst)).
 
+## Release 2.0, the 1.25 GHz grade
+
+The grade is built by `make signoff-1250` from the frozen RTL, release 1.1's
+patches and the grade's own patches in `eco/grade_1250/`, with its own
+constraints and flow settings ([specification](doc/specification.rst),
+1.25 GHz grade). The figures below come from the build of commit a31ab1d's
+sources (tile from c96e9ce's), and the sign-off runs
+`lin_tile_1250.full` and `lin_top_1250.full` with `--record` on commit
+7d7b49c. The grade is not signed off, and `make signoff` has not yet run
+in one go with it.
+
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| Tile setup at SS, hold at FF, extracted | met | +6.4 ps, +7.6 ps | `lin_tile_1250.full`, [tile record](runs/grade_1250_tile.rst) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: every layout, timing, power and IR check passes; bench race open | `lin_tile_1250.full` |
+| Tile power at TT | reported | 7.741 mW (release 1.0: 6.130 mW) | `lin_tile_1250.full` |
+| Top setup at SS, hold at FF, extracted | met | +20.9 ps, +8.1 ps in sign-off | `lin_top_1250.full`, [top record](runs/grade_1250_top.rst) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: ring clock slew 63.6 ps at TT on 3 pins (limit 60), levels to be run again after the tile's run; bench race open | `lin_top_1250.full` |
+| Flat timing at 800 ps | met | met at every tile; worst setup +3.7 ps (`tune_in[14]`), tile inputs +14.1 ps (tile 3 advance); hold +7.0 ps at FF | `make flat-timing` with the grade's SDC |
+| Core skew across the hierarchy | 100 ps | 75.8 ps at SS, 45.2 ps at FF | `make clock-skew` |
+| Scan chains flushed, reset check on the netlist | every chain, no X | pass, pass | `make scan-shift`, `make reset-check-gate` |
+| Abstracts (LEF) of both levels | equal to release 1.1's | equal, byte for byte | `make grade-lef-check` |
+| SLVT share | 25% max per level | 0.6% tile, 0.6% top | flow reports |
+| Bench at 800 ps | all pass | 14 of 16 items; `core_reset` and `clip_reset` fail on a race of the fixed bench at exactly 800 ps (design review G6) | `lin_top_1250.full` |
+
+Open: the bench race and, behind it, coverage, mutants and gate-level runs
+at 800 ps (`signoff/pending`), the ring clock slew at TT, the top's
+`levels` check, the power corners and check-targets runs, the hand-off
+manifest, the second pass of the tile input budgets, and `make signoff` in
+one go with the grade beside releases 1.0 and 1.1. `release/2.0` holds the
+grade's text views without a manifest.
+
 ## Using the repository
 
 You need OpenROAD-flow-scripts with the asap7
@@ -161,7 +196,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off, and with the patched model, bench, coverage and mutants of release 1.1 |
+| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off, with the patched model, bench, coverage and mutants of release 1.1, and with the grade's bench, coverage, mutants, tile placement and early sign-off of both levels (`make grade-ci`). It passed in 37 min on commit d77dba3 beside a routing run |
 | `make model-test` | Self-test of the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | Coverage and mutant runs at both levels |
@@ -187,6 +222,12 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make eco-checks` | The project's checks on the ECO's database: gate-level reset check, flat timing, skew, scan shift, targets, power |
 | `make eco-handoff`, `make eco-release` | The views of release 1.1 into `build/handoff_eco`, and its text views into `release/1.1` |
 | `make eco-pictures` | The ECO's new cells and nets drawn on the top |
+| `make grade-retime` | Release 1.1's routed levels timed at 800 ps by stage and interface ([record](runs/grade_1250_retime.rst)) |
+| `make grade-verify` | The grade's model self-test, bench, coverage and mutants at both levels |
+| `make grade-tile-views`, `make grade-top-final` | The grade's tile and top through every stage, on the release flows with the grade's settings |
+| `make signoff-1250` | The grade alone: both levels, their sign-off, `make grade-checks` at 800 ps, hand-off and the LEF comparison |
+| `make grade-checks` | Flat timing, skew, scan shift, reset check, targets and power of the grade at 800 ps |
+| `make grade-release` | The grade's text views into `release/2.0` |
 
 Builds go to `build/`. The test command of this repository is `make test`,
 which `.ci/run` calls.
