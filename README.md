@@ -196,7 +196,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off, with the patched model, bench, coverage and mutants of release 1.1, and with the grade's bench, coverage, mutants, tile placement and early sign-off of both levels (`make grade-ci`). It passed in 37 min on commit d77dba3 beside a routing run |
+| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off, with the patched model, bench, coverage and mutants of release 1.1, and with the grade's bench, coverage, mutants, tile placement and early sign-off of both levels (`make grade-ci`). It passed in 37 min on commit de4f899 beside a routing run |
 | `make model-test` | Self-test of the reference model |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | Coverage and mutant runs at both levels |
