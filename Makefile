@@ -13,7 +13,10 @@ LEVELS := lin_tile lin_top
 
 -include flow/flow.mk
 -include flow/top.mk
-include $(wildcard mk/*.mk)
+# mk/eco.mk holds the stages of release 1.1's ECO on the routed top of
+# release 1.0. Release 1.2 lays the top out again from its RTL, so the build
+# no longer includes them; they run at commit 7b9cddf.
+include $(filter-out mk/eco.mk,$(wildcard mk/*.mk))
 
 .PHONY: reset-check reset-check-self-test help test verify flow-check flow-check-steps model-test vectors bench mutants early top-early check-floorplan tools
 
@@ -25,11 +28,9 @@ help:
 	@echo "make mutants       sign-off mutant runs at both levels"
 	@echo "make tile-place    tile through placement"
 	@echo "make top-place     top through placement"
-	@echo "make eco-verify    model, bench, coverage and mutants of the release 1.1 patch"
-	@echo "make eco-final     release 1.1: the ECO stages on the release 1.0 top"
 	@echo "make grade-verify  model, bench, coverage and mutants of the 1.25 GHz grade"
 	@echo "make signoff-1250  the 1.25 GHz grade: both levels, sign-off, checks and hand-off"
-	@echo "make signoff       every level of every release, in one go"
+	@echo "make signoff       both levels of release 1.2 and of the grade, in one go"
 
 # Tools the project needs
 tools:
@@ -38,29 +39,29 @@ tools:
 	  echo "found $$tool"; \
 	done
 
-# Reference model
-model-test:
-	$(PYTHON) model/test_lin_model.py
+# Reference model, as release 1.2's patches leave it
+model-test: source
+	$(PYTHON) $(SRC)/model/test_lin_model.py
 
 vectors:
 	$(PYTHON) tests/cases/gen_vectors.py
 
 # Four-state simulation of the resets in Icarus, and its self-test on a copy
 # with one reset removed
-reset-check:
+reset-check: source
 	$(PYTHON) scripts/reset_x_check.py
 
-reset-check-self-test:
+reset-check-self-test: source
 	$(PYTHON) scripts/reset_x_check.py --self-test
 
 # Bench and design checks on the RTL
-bench:
+bench: source
 	@for level in $(LEVELS); do \
 	  echo "== bench $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$$level.bench; \
 	done
 
-mutants:
+mutants: source
 	@for level in $(LEVELS); do \
 	  echo "== coverage and mutants $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only coverage,mutants --out build/signoff/$$level.mutants; \
@@ -99,15 +100,13 @@ flow-check-steps: tile-gpl-check check-floorplan-selftest check-floorplan early 
 # What CI runs: the three groups side by side, each with a log of its own
 test:
 	@mkdir -p build/ci
-	@echo "test: verify, flow-check, eco-verify and grade-ci side by side, logs in build/ci"
+	@echo "test: verify, flow-check and grade-ci side by side, logs in build/ci"
 	@( set -o pipefail; $(MAKE) --no-print-directory verify 2>&1 | tee build/ci/verify.log | sed -u 's/^/[verify] /' ) & verify=$$!; \
 	( set -o pipefail; $(MAKE) --no-print-directory flow-check 2>&1 | tee build/ci/flow.log | sed -u 's/^/[flow] /' ) & flow=$$!; \
-	( set -o pipefail; $(MAKE) --no-print-directory eco-verify 2>&1 | tee build/ci/eco.log | sed -u 's/^/[eco] /' ) & eco=$$!; \
 	( set -o pipefail; $(MAKE) --no-print-directory grade-ci 2>&1 | tee build/ci/grade.log | sed -u 's/^/[grade] /' ) & grade=$$!; \
 	failed=0; passed=0; \
 	if wait $$verify; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: verify failed"; fi; \
 	if wait $$flow; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: flow-check failed"; fi; \
-	if wait $$eco; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: eco-verify failed"; fi; \
 	if wait $$grade; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "test: grade-ci failed"; fi; \
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed = 0
@@ -127,22 +126,15 @@ pictures:
 	PICTURE_ODB=build/flow/lin_tile/results/asap7/lin_tile/base/6_final.odb PICTURE_PNG=runs/pictures/lin_tile_routed.png \
 	  PICTURE_RESOLUTION=0.06 QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -no_init -exit flow/scripts/tile_picture_kinds.tcl
 
-# The ECO's new cells and routes on the top of release 1.1
-.PHONY: eco-pictures
-eco-pictures:
-	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=runs/pictures/lin_top_eco_region.png PICTURE_DIE_PNG=runs/pictures/lin_top_eco_die.png \
-	  ECO_PICTURE_CELLS=$(ECO_RESULTS)/7_2_place_cells.txt ECO_PICTURE_NETS=$(if $(filter held,$(ECO_ROUTE_METHOD)),$(ECO_RESULTS)/7_4_routed_nets.txt) \
-	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -no_init -exit flow/scripts/eco_picture.tcl
-
-# Every level of every release from a clean checkout to GDS with its text
+# Both levels of release 1.2 from a clean checkout to GDS with their text
 # views, which sign-off compares with release/, sign-off of the tile and then
 # the top, the project's own checks, and the hand-off of both levels. The
 # tile's sign-off runs beside the top's flow, which needs only the tile's
-# views. The 1.25 GHz grade (signoff-1250) runs beside releases 1.0 and 1.1
-# from the start, at the same pinned thread counts, because the flows keep
+# views. The 1.25 GHz grade (signoff-1250) runs beside release 1.2 from the
+# start, at the same pinned thread counts, because the flows keep
 # their 8 threads busy only in parts of each step. Every step runs, and the
 # target fails at the end if any of them failed.
-SIGNOFF_CHECKS := reset-check check-targets scan-shift scan-shift-self-test flat-timing clock-skew flat-timing-self-test power-corners
+SIGNOFF_CHECKS := reset-check reset-check-gate check-targets scan-shift scan-shift-self-test flat-timing clock-skew flat-timing-self-test power-corners
 
 .PHONY: signoff signoff-tile signoff-top
 signoff-tile: tile-views
@@ -154,7 +146,7 @@ signoff-top: top-final top-bumps-check
 
 signoff:
 	@failed=""; mkdir -p build; \
-	echo "== signoff: signoff-1250, the 1.25 GHz grade, beside releases 1.0 and 1.1, log in build/signoff-1250.log"; \
+	echo "== signoff: signoff-1250, the 1.25 GHz grade, beside release 1.2, log in build/signoff-1250.log"; \
 	$(MAKE) --no-print-directory signoff-1250 > build/signoff-1250.log 2>&1 & grade=$$!; \
 	echo "== signoff: tile-views"; \
 	$(MAKE) --no-print-directory tile-views || failed="$$failed tile-views"; \
@@ -166,15 +158,7 @@ signoff:
 	wait $$tile; cat build/signoff-tile.log; \
 	[ "$$(sed -n 1p build/signoff-tile.rc)" = 0 ] || failed="$$failed tile-handoff-views"; \
 	[ "$$(sed -n 2p build/signoff-tile.rc)" = 0 ] || failed="$$failed signoff-tile"; \
-	echo "== signoff: eco-handoff-views, the ECO of release 1.1, beside the sign-off of release 1.0"; \
-	$(MAKE) --no-print-directory eco-handoff-views > build/signoff-eco-stages.log 2>&1 & eco=$$!; \
 	for step in handoff-views signoff-top $(SIGNOFF_CHECKS) handoff handoff-check handoff-check-self-test; do \
-	  echo "== signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	wait $$eco || failed="$$failed eco-handoff-views"; \
-	cat build/signoff-eco-stages.log; \
-	for step in signoff-eco eco-checks eco-handoff eco-handoff-check; do \
 	  echo "== signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

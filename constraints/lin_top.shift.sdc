@@ -50,19 +50,26 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Resets
-# Each reset counts from its own clock like any input, and the bound below
-# replaces its single-cycle check.
+# Each reset counts from its own clock like any input. The exceptions below
+# cover only the paths from a reset port to the two flops of its
+# synchronizer, so that any other path from rst_n or ring_rst_n is timed as
+# an input of its clock.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+set core_reset_sync [get_cells -hierarchical {u_core_reset_sync*}]
+set ring_reset_sync [get_cells -hierarchical {u_ring_reset_sync*}]
+if {[llength $core_reset_sync] != 2 || [llength $ring_reset_sync] != 2} {
+  error "lin_top: expected the two flops of each reset synchronizer, found [llength $core_reset_sync] and [llength $ring_reset_sync]"
+}
 # rst_n asserts asynchronously at its synchronizer. Bound it to one functional core cycle,
 # so that assertion reaches both stages together.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 889
-# Release is timed inside the synchronizer, so the port needs no hold check.
-set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync 889
+# Release is timed inside the synchronizer, so these two paths need no hold check.
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
 # ring_rst_n likewise, bounded to one ring cycle.
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
-# Release is timed inside the ring's synchronizer, so the port needs no hold check.
-set_false_path -hold -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync 10000
+# Release is timed inside the ring's synchronizer, so these two paths need no hold check.
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 
 # Crossings
 # The clocks stay asynchronous in shift, and no chain crosses between them.

@@ -1,23 +1,24 @@
 {
   "top": "lin_top",
   "files": [
-    "rtl/lin_pkg.sv",
-    "rtl/lin_top_pkg.sv",
-    "rtl/lin_clock_gate.sv",
-    "rtl/lin_sync.sv",
-    "rtl/lin_reset_sync.sv",
-    "rtl/lin_sram.sv",
-    "rtl/lin_fir.sv",
-    "rtl/lin_power.sv",
-    "rtl/lin_sum.sv",
-    "rtl/lin_tile.sv",
-    "rtl/lin_input.sv",
-    "rtl/lin_window.sv",
-    "rtl/lin_coef_store.sv",
-    "rtl/lin_interp.sv",
-    "rtl/lin_ring.sv",
-    "rtl/lin_output.sv",
-    "rtl/lin_top.sv"
+    "build/src/rtl/lin_pkg.sv",
+    "build/src/rtl/lin_top_pkg.sv",
+    "build/src/rtl/lin_clock_gate.sv",
+    "build/src/rtl/lin_sync.sv",
+    "build/src/rtl/lin_reset_sync.sv",
+    "build/src/rtl/lin_sram.sv",
+    "build/src/rtl/lin_fir.sv",
+    "build/src/rtl/lin_power.sv",
+    "build/src/rtl/lin_sum.sv",
+    "build/src/rtl/lin_tile.sv",
+    "build/src/rtl/lin_input.sv",
+    "build/src/rtl/lin_window.sv",
+    "build/src/rtl/lin_coef_store.sv",
+    "build/src/rtl/lin_interp.sv",
+    "build/src/rtl/lin_ring.sv",
+    "build/src/rtl/lin_output.sv",
+    "build/src/rtl/lin_clip.sv",
+    "build/src/rtl/lin_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,11 +48,11 @@
   "bench": {
     "top": "lin_top_tb",
     "files": [
-      "tb/lin_top_tb.sv"
+      "build/src/tb/lin_top_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "build/src/tests/cases/*.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -63,11 +64,14 @@
       "+test=saturation",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=sign_switch"
+      "+test=sign_switch",
+      "+test=clip",
+      "+test=clip_clear",
+      "+test=clip_reset"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/lin_model.py",
+  "model": "build/src/model/lin_model.py",
   "macros": [
     "fakeram_256x128",
     "lin_tile"

@@ -20,7 +20,8 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 # placed without routing the tile first (CI does so).
 TOP_TILE_STAGE ?= final
 
-TOP_RTL_FILES = $(wildcard $(TOP_ROOT)/rtl/lin_*.sv)
+# Release 1.2's RTL, which make source writes
+TOP_RTL_FILES = $(wildcard $(TOP_ROOT)/build/src/rtl/lin_*.sv)
 TOP_SDC_FILES = $(TOP_ROOT)/constraints/lin_top.func.sdc $(TOP_ROOT)/constraints/lin_top.shift.sdc
 
 # Run a stage only when the hash of its inputs differs from the one kept with
@@ -72,7 +73,7 @@ top-tile-views: $(TOP_TILE_VIEW_PREREQUISITE)
 # Synthesis with the tiles as black boxes from their Liberty view
 TOP_SYNTH_INPUTS = $(TOP_STAMPS)/top-tile-views $(TOP_VIEW_DIR)/lin_tile_slow.lib $(TOP_RTL_FILES) $(TOP_SDC_FILES)
 
-top-synth: top-tile-views
+top-synth: top-tile-views source
 	$(call top_stage,top-synth,$(TOP_SYNTH_INPUTS),Floorplan,$(TOP_RESULTS)/1_synth.odb, \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 

@@ -1,4 +1,8 @@
 # Release 1.1: the clip flag as a functional ECO on the routed top of release 1.0
+#
+# The Makefile no longer includes this file: release 1.2 lays the top out
+# again from release 1.1's RTL with its own patch, so these stages, which
+# read release 1.0's routed top, run at commit 7b9cddf.
 
 ECO_SRC := build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -291,3 +295,10 @@ ECO_RELEASE := release/1.1
 eco-release:
 	$(PYTHON) scripts/handoff_views.py release --handoff $(ECO_HANDOFF) --release $(ECO_RELEASE) --tile-release release/lin_tile
 	@git diff --quiet -- release/lin_tile || { echo "eco-release: the tile's views differ from the committed ones"; git diff --stat -- release/lin_tile; exit 1; }
+
+# The ECO's new cells and routes on the top of release 1.1
+.PHONY: eco-pictures
+eco-pictures:
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=runs/pictures/lin_top_eco_region.png PICTURE_DIE_PNG=runs/pictures/lin_top_eco_die.png \
+	  ECO_PICTURE_CELLS=$(ECO_RESULTS)/7_2_place_cells.txt ECO_PICTURE_NETS=$(if $(filter held,$(ECO_ROUTE_METHOD)),$(ECO_RESULTS)/7_4_routed_nets.txt) \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -no_init -exit flow/scripts/eco_picture.tcl

@@ -1,13 +1,13 @@
 # The 1.25 GHz grade: both levels rebuilt at 800 ps from the frozen RTL with
-# release 1.1's patches and the grade's own
+# the patches of releases 1.1 and 1.2 and the grade's own
 
 GRADE_SRC := build/grade_1250/src
-GRADE_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/grade_1250/*.patch))
+GRADE_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/release_1.2/*.patch)) $(sort $(wildcard eco/grade_1250/*.patch))
 
 .PHONY: grade-source grade-model-test grade-bench grade-mutants grade-verify
 
-# Copy the frozen sources and apply release 1.1's patches and then the
-# grade's, again only when the content of either has changed
+# Copy the frozen sources and apply the patches of releases 1.1 and 1.2 and
+# then the grade's, again only when the content of any of them has changed
 grade-source:
 	@hash=$$(find rtl model tb tests eco -type f | sort | xargs cat | sha256sum | cut -d' ' -f1); \
 	if [ -d $(GRADE_SRC)/rtl ] && [ "$$hash" = "$$(cat $(GRADE_SRC).hash 2>/dev/null)" ]; then \
@@ -57,13 +57,14 @@ GRADE_TILE_STAGES := synth floorplan gpl place cts grt route final views
 $(addprefix grade-tile-,$(GRADE_TILE_STAGES)): grade-tile-%: grade-source
 	$(MAKE) --no-print-directory tile-$* $(GRADE_TILE_VARS)
 
-# Release 1.1's routed levels timed at 800 ps with no other change, by stage
-# and interface, setup at SS and hold at FF. Run it after make eco-final.
+# The release's routed levels timed at 800 ps with no other change, by stage
+# and interface, setup at SS and hold at FF. Run it after make top-final. Its
+# record was made on release 1.1's levels, at commit 7b9cddf with make eco-final.
 .PHONY: grade-retime
 
 grade-retime:
 	@for check in setup hold; do \
-	  $(PYTHON) scripts/retime_table.py --check $$check --tile-results $(TILE_RESULTS) --top-results $(ECO_RESULTS) \
+	  $(PYTHON) scripts/retime_table.py --check $$check --tile-results $(TILE_RESULTS) --top-results $(TOP_RESULTS) \
 	    --tile-views $(TILE_VIEWS) --threads 6 --out build/retime_1250 || exit 1; \
 	done
 

@@ -1,7 +1,7 @@
 # Hand-off views
 
 HANDOFF := build/handoff
-RELEASE := release/1.0
+RELEASE := release/1.2
 TOP_HANDOFF_VIEWS := $(CURDIR)/build/flow/lin_top/handoff_views
 TILE_HANDOFF_VIEWS := $(CURDIR)/build/flow/lin_tile/handoff_views
 TOP_SIGNOFF_RUN := $(CURDIR)/build/signoff/lin_top.full

@@ -175,6 +175,7 @@ def simulate(tools, design, bench, work, timeout, live=False):
 def copy_design(rtl_files, work, variant):
     """Copy the design files for Icarus, with the self-test variant if asked; return the copies, or None."""
     copies = []
+    varied = False
     for path in rtl_files:
         if not (ROOT / path).is_file():
             say(f"missing design file {path}")
@@ -190,13 +191,17 @@ def copy_design(rtl_files, work, variant):
             say(f"{path} holds an assertion form that this script cannot remove")
             return None
 
-        if variant and path == VARIANT_FILE:
+        if variant and Path(path).as_posix().endswith(VARIANT_FILE):
             if text.count(VARIANT_FROM) != 1:
-                say(f"the self-test variant no longer matches {VARIANT_FILE}")
+                say(f"the self-test variant no longer matches {path}")
                 return None
             text = text.replace(VARIANT_FROM, VARIANT_TO)
+            varied = True
         target.write_text(text)
         copies.append(str(target.relative_to(ROOT)))
+    if variant and not varied:
+        say(f"no design file ends in {VARIANT_FILE} for the self-test variant")
+        return None
     return copies
 
 

@@ -1,3 +1,5 @@
+# Release 1.2: release 1.1's function with the SRAM enable from a register,
+# laid out again from its RTL
 # The bump map is generated from the floorplan by scripts/gen_bumps.py (make bumps)
 include = ["signoff/lin_top.limits.toml", "signoff/lin_top.bumps.toml"]
 design = "designs/lin_top.json"
@@ -42,10 +44,11 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Table SRAMs, with the project's model in which a write replaces the word
+# Table SRAMs, with the project's model in which a write replaces the word,
+# as release 1.2's bench patches it
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["build/src/tb/models/fakeram_256x128.sv"]
 
 # Hardened tile, 16 instances
 [[macro]]
@@ -74,6 +77,11 @@ max = 507.303
 
 # Clock domain crossings between clk and ring_clk (specification, Clocks and
 # resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clip.clip_flag", "u_clip.clear_acknowledge", "u_ring.clear_request"]
+reason = "two-stage synchronizers of the clip flag, and of the clip clear request and its acknowledge, which form a four-phase handshake"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_coef_store.bypass_active", "u_coef_store.table_acknowledge", "u_coef_store.table_refused", "u_ring.control_bypass", "u_ring.control_sign", "u_ring.table_request"]
@@ -111,13 +119,13 @@ reason = "table select, write, address and data, held stable by the four-phase r
 # The committed hand-off views of this level (make release) against the ones
 # that make top-handoff-views has just written into build/handoff
 [[rebuilt]]
-committed = "release/1.0/lin_top/lin_top.lef"
+committed = "release/1.2/lin_top/lin_top.lef"
 built = "build/handoff/lin_top/lin_top.lef"
 
 [[rebuilt]]
-committed = "release/1.0/lin_top/lin_top_*.lib"
+committed = "release/1.2/lin_top/lin_top_*.lib"
 built = "build/handoff/lin_top/lin_top_*.lib"
 
 [[rebuilt]]
-committed = "release/1.0/lin_top/lin_top.*.sdc"
+committed = "release/1.2/lin_top/lin_top.*.sdc"
 built = "build/handoff/lin_top/lin_top.*.sdc"

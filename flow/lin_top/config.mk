@@ -5,9 +5,11 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 export PLATFORM = asap7
 export DESIGN_NAME = lin_top
 export DESIGN_NICKNAME = lin_top
+# The RTL is release 1.2's: the frozen RTL with the patches of releases 1.1
+# and 1.2, as make source writes it
 TOP_RTL = lin_pkg lin_top_pkg lin_clock_gate lin_sync lin_reset_sync lin_sram \
-  lin_input lin_window lin_coef_store lin_interp lin_ring lin_output lin_top
-export VERILOG_FILES = $(foreach unit,$(TOP_RTL),$(PROJECT_DIR)/rtl/$(unit).sv)
+  lin_input lin_window lin_coef_store lin_interp lin_ring lin_output lin_clip lin_top
+export VERILOG_FILES = $(foreach unit,$(TOP_RTL),$(PROJECT_DIR)/build/src/rtl/$(unit).sv)
 export SDC_FILE = $(PROJECT_DIR)/constraints/lin_top.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export NUM_CORES = 8

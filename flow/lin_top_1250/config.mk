@@ -6,7 +6,6 @@
 # release 1.0.
 include $(dir $(lastword $(MAKEFILE_LIST)))../lin_top/config.mk
 GRADE_SRC = $(PROJECT_DIR)/build/grade_1250/src
-TOP_RTL += lin_clip
 export VERILOG_FILES = $(foreach unit,$(TOP_RTL),$(GRADE_SRC)/rtl/$(unit).sv)
 export SDC_FILE = $(PROJECT_DIR)/constraints/lin_top_1250.func.sdc
 
