@@ -417,8 +417,8 @@ split over the three SRAMs (SRAM 0 holds bits 127 to 0). Load it in bypass.
    ``STATUS`` until bit 0 is 1 and bit 1 is 0.
 2. Load. For each SRAM and word, write ``TABLE_ADDR``, then ``TABLE_WDATA0`` to
    ``TABLE_WDATA3``, then ``TABLE_CMD`` = 1. The node answers the
-   ``TABLE_CMD`` write once the core has written the word, about 3
-   ``ring_clk`` cycles later. A read (``TABLE_CMD`` = 2, then
+   ``TABLE_CMD`` write once the core has written the word, at the edge given
+   in :doc:`interface` (Table loading). A read (``TABLE_CMD`` = 2, then
    ``TABLE_RDATA0`` to ``TABLE_RDATA3``) checks a word. After ``ring_err``,
    write the word again, because it may or may not have been written.
 3. Release. Write the signs with bypass still set, then write ``CONTROL`` with
@@ -445,12 +445,11 @@ exactly on a rail without saturating sets it too.
   edge after the last block of the sweep left ``sample_out``, or later, sees
   every clip of the sweep.
 * Clear it by writing ``CLIP`` = 1 before the next sweep. The node answers
-  about four ``ring_clk`` cycles after it takes the write, once the core has
-  cleared the flag, and a read after the answer returns 0 unless a block has
-  clipped since. Since the compare is registered a cycle ahead of the flag, a
-  clipped block that left ``sample_out`` up to two ``clk`` edges before the
-  core took the clear counts as one since. A second clear right after the first waits a few cycles
-  longer for the core's acknowledge to fall.
+  once the core has cleared the flag, with the timing of a table access given
+  in :doc:`interface` (Table loading), and a read after the answer returns 0
+  unless a block has clipped since. Since the compare is registered a cycle
+  ahead of the flag, a clipped block that left ``sample_out`` up to two ``clk``
+  edges before the core took the clear counts as one since.
 * A ``CLIP`` access while ``STATUS`` shows the core in reset ends with
   ``ring_err``. Read ``STATUS`` and try again once the reset has ended.
 

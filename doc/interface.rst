@@ -24,7 +24,9 @@ Clocks and resets
      - Core reset, active low, asynchronous assertion.
    * - ``ring_clk``
      - in
-     - Register ring clock, 10 ns, asynchronous to ``clk``.
+     - Register ring clock, 10 ns, asynchronous to ``clk``. It may stop
+       between ring transfers. The core and the clip flag keep running
+       without it.
    * - ``ring_rst_n``
      - in
      - Ring reset, active low, asynchronous assertion.
@@ -172,11 +174,14 @@ Registers
    * - 0x01
      - ``STATUS``
      - read
-     - --
+     - none
      - ``[0]`` bypass active in the core, ``[1]`` core in reset. The two
        bits cross on separate synchronizers, so bit 0 can still read 1 for
        one cycle after bit 1 rises. It reads 0 from then on until the reset
-       ends.
+       ends. A read shows the core as it was two ``ring_clk`` edges before
+       the edge that takes it, or three when a synchronizer stage resolves
+       late. This holds right after a ring reset too, because the
+       synchronizers keep running through it.
    * - 0x02
      - ``TABLE_ADDR``
      - read, write
@@ -186,8 +191,9 @@ Registers
      - ``TABLE_CMD``
      - write
      - --
-     - write 1 to write a table word, 2 to read one. Any other value ends
-       with ``ring_err``.
+     - write 1 to write a table word, 2 to read one. Any other 32-bit
+       value, including 1 or 2 with a higher bit set, ends with
+       ``ring_err``.
    * - 0x04 to 0x07
      - ``TABLE_WDATA0`` to ``TABLE_WDATA3``
      - read, write
@@ -268,8 +274,13 @@ The coefficient table lives in three 256-word SRAMs of 128 bits. You load and
 read it one SRAM word at a time while the core is in bypass. Set ``TABLE_ADDR``
 and, for a write, ``TABLE_WDATA0`` to ``TABLE_WDATA3``, then write
 ``TABLE_CMD``. The node answers the ``TABLE_CMD`` write only when the core has
-done the access, about 3 ``ring_clk`` cycles later. After a read, the word is in
-``TABLE_RDATA0`` to ``TABLE_RDATA3``. A table write replaces the whole word.
+done the access, at the third ``ring_clk`` edge after the edge that takes the
+write. A write taken at the first edge after an earlier access of the same kind
+has ended waits one edge more for the core's acknowledge of that access to
+fall. These counts do not depend on the phase of the two clocks, because the
+core's acknowledge reaches the node within one ``ring_clk`` cycle of its
+request. After a read, the word is in ``TABLE_RDATA0`` to ``TABLE_RDATA3``. A
+table write replaces the whole word.
 
 The core grants a table access only while bypass is active in the core.
 Bypass becomes active once the synchronized bypass bit is set, and it ends one
@@ -282,8 +293,9 @@ that takes the request, as for a register write.
 * ``STATUS`` shows the core in reset or bypass not active.
 * The core enters reset, or finds bypass not active, before it grants the
   access. If the core enters reset after the grant and before the node
-  answers, the access ends with ``ring_err`` and the word may or may not have
-  been written.
+  answers, the access ends with ``ring_ack`` if the node sees the acknowledge
+  first, and with ``ring_err`` if it sees the reset first or at the same edge.
+  After ``ring_err`` the word may or may not have been written.
 
 Clip flag
 ~~~~~~~~~
@@ -315,20 +327,21 @@ four-phase request, like a table command, and is answered as follows.
 #. The node takes the write and raises its clear request. If the
    acknowledge of the previous clear is still high in the node, the node
    waits, without an answer, until it has fallen.
-#. The core sees the request through a two-stage synchronizer. At the first
-   ``clk`` edge at which it sees the request, it clears the flag and raises
+#. The core sees the request through a two-stage synchronizer. At the third
+   rising edge of ``clk`` after the node raises the request, or the fourth
+   when the first stage resolves late, the core clears the flag and raises
    its acknowledge.
 #. The node sees the acknowledge through a two-stage synchronizer, raises
    ``ring_ack`` at the next edge and lowers the request at that edge.
 #. The core lowers its acknowledge once it sees the request low.
 
-The write is answered about four ``ring_clk`` cycles after it is taken. A read
-taken after the answer returns the cleared flag, unless a clipped block has
-set it again since the core cleared it. A ``CLIP`` write with bit 0 clear
-changes nothing and is answered at the edge that takes it. Any ``CLIP``
-access taken while ``STATUS`` shows the core in reset ends with ``ring_err``
-at that edge. A clear in flight ends with ``ring_err`` when the node sees the
-core in reset before it sees the acknowledge.
+The write is answered with the timing of a ``TABLE_CMD`` write (see Table
+loading). A read taken after the answer returns the cleared flag, unless a
+clipped block has set it again since the core cleared it. A ``CLIP`` write with
+bit 0 clear changes nothing and is answered at the edge that takes it. Any
+``CLIP`` access taken while ``STATUS`` shows the core in reset ends with
+``ring_err`` at that edge. A clear in flight ends with ``ring_err`` when the
+node sees the core in reset before it sees the acknowledge.
 
 Where requests meet
 -------------------
@@ -388,7 +401,9 @@ Resets of one domain alone
        after it, with the previous block read as zero. The clip flag and its
        acknowledge are cleared at the first ``clk`` edge of the reset. A
        ``CLIP`` access during the reset ends with ``ring_err``, and so does a
-       clear in flight once the node sees the core in reset.
+       clear in flight once the node sees the core in reset. Any pulse on
+       ``rst_n`` resets the core. The node may miss a pulse shorter than two
+       ``ring_clk`` cycles, and ``STATUS`` then never shows it.
    * - ``ring_rst_n`` alone
      - Bypass is set and the signs are cleared as stated above, and all ring
        registers take their reset values. A ring transfer in flight is
