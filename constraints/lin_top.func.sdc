@@ -84,8 +84,8 @@ set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 # an input of its clock.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-set core_reset_sync [get_cells -hierarchical {u_core_reset_sync*}]
-set ring_reset_sync [get_cells -hierarchical {u_ring_reset_sync*}]
+set core_reset_sync [get_cells -filter {ref_name =~ DFF*} {u_core_reset_sync/*}]
+set ring_reset_sync [get_cells -filter {ref_name =~ DFF*} {u_ring_reset_sync/*}]
 if {[llength $core_reset_sync] != 2 || [llength $ring_reset_sync] != 2} {
   error "lin_top: expected the two flops of each reset synchronizer, found [llength $core_reset_sync] and [llength $ring_reset_sync]"
 }
