@@ -293,6 +293,68 @@ the ECO's own tries, as the ECO record gives them (``runs/eco_clip_flag.rst``).
      - sign-off ``electrical`` on try 8, and ``make eco-final`` run again
        on try 8 (no STA-1648 or STA-1650 warning, views unchanged)
 
+Release 1.2: table SRAM enable
+------------------------------
+
+Release 1.1 was reviewed against its asynchronous core reset and its ring
+protocol. Each case below was shown cycle by cycle on release 1.1's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The table SRAMs' enable came straight from the core reset
+       synchronizer's output, which falls as soon as ``rst_n`` does. With
+       ``rst_n`` falling about 30 ps before or after a rising edge of
+       ``clk`` at the macros, ``ce_in`` of all three changes inside their
+       50 ps setup and hold window, and a real macro can then corrupt the
+       addressed word or the array. About one core reset in nine lands in
+       that window, and the block then corrects with damaged coefficients
+       until firmware reloads the table.
+     - serious
+     - A register on ``clk``, reset to 0, drives the enable, so that it
+       changes only at a ``clk`` edge and a core reset at any instant leaves
+       the table as it was. Release 1.2 lays the top out again with it.
+     - the SRAM model's enable check in every bench run on the RTL and the
+       netlists (``core_reset`` and ``clip_reset`` lower ``rst_n`` between
+       ``clk`` edges), sign-off ``timing`` at ``ce_in``
+   * - S2
+     - The constraints hid S1. Both modes gave every path from ``rst_n`` a
+       maximum delay of one cycle and no hold check, and every path from
+       ``ring_rst_n`` likewise, with a reason that holds only for the
+       synchronizers' own flops. The hold check at the three ``ce_in`` pins
+       was gone.
+     - serious
+     - Each reset port's exceptions reach only the two flops of its
+       synchronizer, in both modes of the release and the grade and in the
+       stand-alone constraints. Any other path from a reset port is timed as
+       an input of its clock. The constraints stop if either synchronizer's
+       two flops are not found.
+     - sign-off ``sdc``, ``exceptions`` and ``timing``
+   * - S3
+     - The survivor list gave ``clear_failed`` stuck at 0 a reason that
+       fits only the mutant as sign-off draws it. Stuck at 0 in the source,
+       the signal also raises ``ring_ack`` at the end of a ``CLIP`` clear
+       that a core reset overtakes (ring edge R3), together with the
+       ``ring_err`` of the held write that the node takes again there, and
+       no bench case set out to check that sequence.
+     - moderate
+     - The ``clip_reset`` run takes three clears, each overtaken by a core
+       reset at a different point before the next ``clk`` edge, and checks a
+       single one-cycle ``ring_err``, no answer in the next cycle and the
+       flag clear after the reset. Sign-off's mutant acts only on the
+       clear's own ``ring_err`` term, because synthesis folds
+       ``!clear_failed`` in the ``ring_ack`` term into the synchronized core
+       reset, and the refusal of the retaken write raises ``ring_err`` at
+       the same edge. That mutant still survives and is listed.
+     - ``clip_reset`` run, sign-off ``mutants``
+
 Release 2.0: 1.25 GHz grade
 ---------------------------
 

@@ -152,7 +152,10 @@ every edge. The address input is ``advance ? next_address : held_address``, so
 that a stalled cycle reads the same word again. The SRAMs are enabled in every
 cycle outside core reset, and the held address is reset, because the macro's
 model returns an unknown word after a cycle without enable and wipes its array
-on an enabled cycle with an unknown address.
+on an enabled cycle with an unknown address. The enable comes from a register
+on ``clk`` that takes the synchronized reset. The synchronizer's output falls
+as soon as ``rst_n`` does, and the macros have a setup and a hold time on the
+enable, so a core reset at any instant then leaves the table as it was.
 
 Clocks, resets and modes
 ------------------------
@@ -552,8 +555,9 @@ tile is tested where it stands in the top.
    * - ``saturation``
      - both signs and saturation at every rounding
    * - ``core_reset``, ``ring_reset``
-     - each reset alone in mid-traffic with signs 11, and an access at the
-       first edge after each reset ends
+     - each reset alone in mid-traffic with signs 11, ``rst_n`` falling
+       between ``clk`` edges, and an access at the first edge after each
+       reset ends
    * - ``sign_switch``
      - a write that changes the signs and clears bypass
    * - ``clip``
@@ -563,9 +567,14 @@ tile is tested where it stands in the top.
      - a clear while clips go on, a clear and a clip in the same core cycle,
        a clear followed by a read, and a write of 0
    * - ``clip_reset``
-     - a clear that meets a core reset, each reset alone in mid-traffic with
-       the flag set, and an access to ``CLIP`` at the first ring edge after
-       each reset ends
+     - a clear that meets a core reset, three clears that a core reset
+       overtakes before the core sees them, each answered by a single
+       ``ring_err`` with the flag clear after the reset, each reset alone in
+       mid-traffic with the flag set, and an access to ``CLIP`` at the first
+       ring edge after each reset ends
+   * - SRAM model, every run
+     - the enable of each table SRAM changes only at a rising edge of
+       ``clk``, on the RTL and on the netlists
    * - ``make reset-check``
      - no unknown control output after each reset, in a four-state simulator
    * - top ``ir`` check (not built yet)

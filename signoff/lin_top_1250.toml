@@ -43,10 +43,11 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Table SRAMs, with the project's model in which a write replaces the word
+# Table SRAMs, with the project's model in which a write replaces the word,
+# as release 1.2's bench patches it
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["build/grade_1250/src/tb/models/fakeram_256x128.sv"]
 
 # Hardened tile, 16 instances
 [[macro]]
