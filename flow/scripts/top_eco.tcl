@@ -172,12 +172,14 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # Write the swaps for top_eco_apply.tcl
+# Each line is a Tcl list, because some flop names hold escaped brackets,
+# which the apply session's lassign would otherwise unescape.
 set file [open $::env(RESULTS_DIR)/5_3_eco_swaps.txt w]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ne [dict get $masters [$inst getName]]} {
-    puts $file "[$inst getName] $master"
+    puts $file [list [$inst getName] $master]
     incr count
   }
 }
