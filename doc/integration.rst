@@ -212,7 +212,10 @@ insertion delay of the block is longer than the rest of the cycle.
 ``scan_en`` has no functional budget. Hold it low in the functional mode, where
 the sign-off constraints fix it at 0. ``rst_n`` and ``ring_rst_n`` are
 asynchronous at assertion. Each is bounded to one cycle of its own clock
-(889 ps and 10 ns) up to its synchronizer, with no hold check.
+(889 ps and 10 ns) up to the two flops of its synchronizer, with no hold check
+there. Any other path from a reset port is timed as an input of its clock, and
+in release 1.2 there is none. The constraints of releases 1.0 and 1.1 gave the
+bound and dropped the hold check on every path from the port.
 
 The Liberty views carry the block's port timing at each corner.
 ``make handoff-check`` holds each view's setup, hold and clock-to-output arcs to
@@ -352,7 +355,8 @@ alone leaves the other running, as :doc:`interface` states.
    * - ``rst_n``
      - ``clk``
      - Stops accepting blocks, drops ``sample_out_valid``, refuses table
-       accesses. ``CONTROL`` keeps its value.
+       accesses. ``CONTROL`` keeps its value, and the table SRAMs keep
+       their contents, whenever ``rst_n`` falls.
    * - ``ring_rst_n``
      - ``ring_clk``
      - Sets bypass, then clears both signs, and resets every ring register.
@@ -434,9 +438,9 @@ switch falls at one of the blocks in between.
 Clip flag
 ~~~~~~~~~
 
-Release 1.1 adds ``CLIP`` so that your firmware can flag an overrange sweep.
-Use the views of ``release/1.1`` for it (see :doc:`release_notes`); the block
-of release 1.0 answers an access to 0x0C with ``ring_err``.
+``CLIP``, added in release 1.1, lets your firmware flag an overrange sweep.
+Use the views of ``release/1.2``, which has it too (see :doc:`release_notes`).
+The block of release 1.0 answers an access to 0x0C with ``ring_err``.
 The flag is set by any valid output block with a sample at 8191 or -8192, and
 stays set until you clear it or the core is reset. A result that lands
 exactly on a rail without saturating sets it too.

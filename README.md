@@ -196,8 +196,9 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off, with the patched model, bench, coverage and mutants of release 1.1, and with the grade's bench, coverage, mutants, tile placement and early sign-off of both levels (`make grade-ci`). It passed in 37 min on commit de4f899 beside a routing run |
-| `make model-test` | Self-test of the reference model |
+| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off, and with the grade's bench, coverage, mutants, tile placement and early sign-off of both levels (`make grade-ci`) |
+| `make source` | Release 1.2's sources in `build/src`: the frozen RTL, model, bench and vectors with the patches of releases 1.1 (`eco/*.patch`) and 1.2 (`eco/release_1.2/`) applied |
+| `make model-test` | Self-test of the reference model, as patched |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | Coverage and mutant runs at both levels |
 | `make tile-place` | `lin_tile` through synthesis, floorplan, scan and placement |
@@ -206,7 +207,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make top-grt` | `lin_top` through the planned clock tree and global routing with its repair, on the routed tile's views |
 | `make top-final` | `lin_top` through detailed routing, the timing ECO, fill and GDS |
 | `make top-eco` | Timing ECO on the extracted routes of the top, by swaps between RVT and LVT cells that keep every wire |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff` on each (the tile's beside the top's flow), the project's own checks below with their self-tests, and the hand-off views with their checks; then release 1.1's ECO with its sign-off, `make eco-checks` and hand-off. It took 5 h 4 min from a clean checkout of commit 7b9cddf, most of it in the top's routing, the ECO's guided route and the sign-off runs (release 1.0 alone: 2 h 40 min on commit 80a7b98) |
+| `make signoff` | Both levels of release 1.2 from a clean checkout to GDS, `signoff` on each (the tile's beside the top's flow), the project's own checks below with their self-tests, and the hand-off views with their checks, with the grade (`make signoff-1250`) beside them |
 | `make scan-shift` | Flushes a pattern through every scan chain of both routed netlists (`scan-shift-self-test` cuts one) |
 | `make flat-timing` | Flat timing of the top with every tile's netlist and parasitics at its instance |
 | `make clock-skew` | Core clock skew over the registers of the top and all 16 tiles, from flat arrivals |
@@ -215,14 +216,8 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make handoff-views` | The text views of both levels (abstract, Liberty a corner, stand-alone constraints) in `build/handoff`, which need no sign-off run |
 | `make handoff` | GDS, abstract, Liberty, netlist, parasitics a corner, stand-alone constraints, bump map and a manifest of both levels in `build/handoff` |
 | `make handoff-check` | Checks the top's hand-off LEF, Liberty and SDC against the RTL's ports, the frozen outline, the pin edges and the budgets (`handoff-check-self-test` plants faults) |
-| `make release` | Copies the text views and the manifest from `build/handoff` into `release/1.0`, and the tile's views into `release/lin_tile` |
-| `make eco-verify` | Release 1.1: the patched model self-test, bench, coverage and mutants |
-| `make eco-final` | Release 1.1: the ECO stages from the patched RTL's synthesis to the GDS, on the top of `make top-final` ([ECO record](runs/eco_clip_flag.rst)) |
-| `make signoff-eco` | `signoff` on the ECO's database with the patched bench (`signoff/lin_top_eco.toml`) |
-| `make eco-checks` | The project's checks on the ECO's database: gate-level reset check, flat timing, skew, scan shift, targets, power |
-| `make eco-handoff`, `make eco-release` | The views of release 1.1 into `build/handoff_eco`, and its text views into `release/1.1` |
-| `make eco-pictures` | The ECO's new cells and nets drawn on the top |
-| `make grade-retime` | Release 1.1's routed levels timed at 800 ps by stage and interface ([record](runs/grade_1250_retime.rst)) |
+| `make release` | Copies the text views and the manifest from `build/handoff` into `release/1.2`, and the tile's views into `release/lin_tile` |
+| `make grade-retime` | The release's routed levels timed at 800 ps by stage and interface ([record](runs/grade_1250_retime.rst), made on release 1.1) |
 | `make grade-verify` | The grade's model self-test, bench, coverage and mutants at both levels |
 | `make grade-tile-views`, `make grade-top-final` | The grade's tile and top through every stage, on the release flows with the grade's settings |
 | `make signoff-1250` | The grade alone: both levels, their sign-off, `make grade-checks` at 800 ps, hand-off and the LEF comparison |
@@ -230,13 +225,17 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make grade-release` | The grade's text views into `release/2.0` |
 
 Builds go to `build/`. The test command of this repository is `make test`,
-which `.ci/run` calls.
+which `.ci/run` calls. Release 1.1's ECO stages (`mk/eco.mk`, `make eco-final`,
+`signoff-eco`, `eco-checks`, `eco-handoff`) and release 1.0's top flow from
+the unpatched RTL are no longer part of the build. Both run at commit
+7b9cddf, whose `make signoff` rebuilt them in one go.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file |
+| `rtl/` | SystemVerilog of both levels, one module per file, as frozen for release 1.0 |
+| `eco/` | Patches to the frozen sources: release 1.1's in the folder itself, release 1.2's and the grade's in subfolders |
 | `tb/` | Top-level testbench, scan shift benches and the project's cell and SRAM models |
 | `model/` | Bit-exact reference model and its self-test |
 | `tests/cases/` | Vectors written by the model, and inputs of the project's checks |
