@@ -66,10 +66,14 @@ proc top_eco_path_cells {paths to} {
   return [dict values $cells]
 }
 
-# Speed up the setup paths, in rounds, since each round moves the worst path
+# Speed up the setup paths, in rounds, since each round moves the worst path.
+# Sign-off read the output port path of sample_out[164] 6.8 ps worse than
+# this session (-0.6 against +6.2 ps), so the rounds take every path under
+# 10 ps.
+set setup_target 10.0
 set swapped_up 0
 for {set round 1} {$round <= 8} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 4 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 4 -slack_max $setup_target]
   if {[llength $paths] == 0} {
     break
   }
