@@ -9,10 +9,13 @@ register ring clock ``ring_clk``, and it is supplied through bumps on M9. This
 page tells you how to place, connect, time, supply, start and test the block.
 The function at the ports and registers is specified in :doc:`interface`.
 
-Release 1.0 (commit 623c079) is signed off at both levels: ``signoff run
---release`` gave SIGNOFF PASS on ``lin_tile`` and on ``lin_top`` in both
-modes. The figures of the top on this page come from the routed database of
-that commit, recorded in ``runs/lin_top_closure.rst``, and from its release
+Integrate release 1.2, whose views are in ``release/1.2`` and
+``release/lin_tile``. It has release 1.1's ports, outline, pins, abstract and
+function, and its table SRAMs keep their contents through a core reset that
+starts at any instant (:doc:`release_notes`). Release 1.0 (commit 623c079) is
+signed off at both levels: ``signoff run --release`` gave SIGNOFF PASS on
+``lin_tile`` and on ``lin_top`` in both modes. The figures of the top on this page come from release 1.0's routed
+database, unless they name release 1.2, recorded in ``runs/lin_top_closure.rst``, and from its release
 run (``signoff run signoff/lin_top.toml --release``, report
 ``build/signoff/lin_top.release/report.json``). Figures of the tile come from
 its release run (``build/signoff/lin_tile.full/report.json``). Figures that
@@ -537,9 +540,9 @@ Surviving mutants
 -----------------
 
 Two mutants survive the testbench of release 1.0, because no input can make
-them change an output. The patched testbench of release 1.1 leaves the first
-of them and one in the clip clear, which no input that keeps to the ring
-protocol can show.
+them change an output. The patched testbench of releases 1.1 and 1.2 leaves
+the first of them and one in the clip clear, which no input that keeps to the
+ring protocol can show.
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +557,17 @@ protocol can show.
      - a low filter saturation returns -8128 instead of -8192
      - every filter output at or below -8128 already saturates its square to
        8191 and its cube to -8192
-   * - ``lin_top``, release 1.1
-     - ``clear_failed`` in the ring node stuck at 0, which drops the clear's
-       own ``ring_err`` term when a clear meets a core reset
+   * - ``lin_top``, releases 1.1 and 1.2
+     - ``clear_failed`` in the ring node stuck at 0, as sign-off draws it.
+       Synthesis folds the ``ring_ack`` term's ``!clear_failed`` into the
+       synchronized core reset, so the mutant drops only the clear's own
+       ``ring_err`` term, when a core reset overtakes the clear
      - the master holds its ``CLIP`` write until the answer, so the node takes
-       it again in that cycle and refuses it with ``ring_err`` at the same
-       edge. Only a master that drops ``ring_req`` during a clear, which the
-       protocol forbids, would see a difference
+       it again at the edge that ends the clear and refuses it with
+       ``ring_err``. Only a master that drops ``ring_req`` during a clear,
+       which the protocol forbids, would see a difference. The ``clip_reset``
+       run checks that sequence, and it fails the same signal stuck at 0 in
+       the source, which would also raise ``ring_ack``
 
 The reset of the registered valid flag in ``lin_clip`` was not drawn as a
 mutant. Removed, it would change no output either: a core reset lasts at
@@ -570,8 +577,13 @@ from the first of them, and the flag is held clear throughout.
 Open items
 ----------
 
-Sign-off leaves nothing open at either level, and ``signoff/pending`` is
-empty. Flat timing meets setup at SS and hold at FF at every tile (worst
+Release 1.2 is not signed off yet: its top misses the clock slew limit of
+60 ps at TT on one register's clock pin (62.5 ps, ``u_coef_store/fraction_2[6]``),
+which ``signoff/pending`` holds, and passes every other check. On release
+1.2, flat timing meets setup at SS and hold at FF at every tile (+5.6 ps
+setup at tile 3's ``advance``, +7.9 ps hold), and the core skew is 60.6 ps at
+SS and 38.4 ps at FF. For release 1.0, sign-off leaves nothing open at either
+level. Flat timing meets setup at SS and hold at FF at every tile (worst
 +11.2 ps setup inside the tiles, +14.7 ps on a tile input, +3.5 ps hold), and
 the core skew across the hierarchy is 74.5 ps at SS and 49.2 ps at FF, within
 its 100 ps (``make flat-timing``, ``make clock-skew``). On the ECO database
@@ -590,19 +602,20 @@ The items below are limits of the hand-off rather than misses.
        the Liberty figure at every corner.
    * - Tile inputs timed on the views
      - Flat timing read one tile input 37.6 ps worse than the top's timing on
-       the tiles' views. The top keeps 45 ps of setup margin on the paths into
-       the tiles for it. Time a changed top flat.
+       the tiles' views. The top's timing ECO aims at 45 ps of setup margin
+       on the paths into the tiles for it, and reached 23.9 ps on release
+       1.2, where every cell of those paths is already LVT. Flat timing meets
+       them there with +5.6 ps. Time a changed top flat.
    * - Late changes
-     - The layout holds no spare cells, so neither release 1.0 nor release
-       1.1 can take a metal-only change. A late functional change costs a placement ECO, in
+     - The layout holds no spare cells, so no release can take a
+       metal-only change. A late functional change costs a placement ECO, in
        which new cells are placed in free sites beside the logic they serve
        and their nets are routed again.
    * - Rebuild in one go
-     - ``make signoff`` from a clean checkout of commit 80a7b98 (the release
-       flow) passed every step and gave the release build's figures. From
-       commit 7b9cddf it also rebuilt release 1.1's ECO with the same
-       figures and route checksum, and every step passed, the ECO's
-       sign-off included, in 5 h 4 min. See :doc:`release_notes`.
+     - ``make signoff`` builds release 1.2 and the grade, and has not yet
+       run in one go. From a clean checkout of commit 7b9cddf it rebuilt
+       releases 1.0 and 1.1 with their figures and route checksum, and every
+       step passed, in 5 h 4 min. See :doc:`release_notes`.
 
 1.25 GHz grade
 --------------

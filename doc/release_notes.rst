@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Kasolite-LIN is built from commit 722cb3e, and its views are
+in ``release/1.2``. It is not yet signed off. It has release 1.1's
+function, ports, outline, pins and tile, and mends one fault of releases
+1.0 and 1.1: the table SRAMs' enable followed the asynchronous core reset,
+so that a core reset near a ``clk`` edge could change it inside the macros'
+setup and hold window (case S1 of :doc:`design_review`). A register on
+``clk`` now drives the enable, and the reset ports' constraints reach only
+their synchronizers (case S2). The top is laid out again from the patched
+RTL by the release flow. The tile is release 1.0's, rebuilt with the same
+views.
+
+``signoff run signoff/lin_top.toml --record`` on the top gave SIGNOFF FAIL
+with 29 checks passed and one item of ``clocks`` failed in both modes: the
+clock edge at ``u_coef_store/fraction_2[6]`` reads 62.5 ps at TT against
+the ASAP7 limit of 60 ps, at the far end of a 104 um clock leaf that the
+leaf repair did not split. ``signoff/pending`` holds it. The tile's sign-off
+(``lin_tile.full``) passed with release 1.0's figures.
+
+The request
+  The enable of the table SRAMs changes only at a ``clk`` edge, so that a
+  core reset at any instant leaves the table as it was, and no exception
+  of a reset port covers a path other than its synchronizer's.
+
+The change
+  ``eco/release_1.2/`` holds the RTL patch (the enable register in
+  ``lin_coef_store``) and two bench patches: the SRAM model reports any
+  change of its enable away from a rising edge of its clock, in every run
+  on the RTL and the netlists, and ``clip_reset`` takes three clears that
+  a core reset overtakes (case S3). ``make source`` applies them after
+  release 1.1's patches, and the top's flow, the design description and
+  the reset check read the result. Both modes of the top's constraints,
+  and the grade's, bound each reset port to the two flops of its
+  synchronizer only. The build no longer includes release 1.1's ECO
+  stages or release 1.0's top from the unpatched RTL. Both rebuild at
+  commit 7b9cddf.
+
+Figures (``runs/release_1_2_top.rst``)
+  ================================  ==================  ==================
+  Figure                            Release 1.1         Release 1.2
+  ================================  ==================  ==================
+  Sign-off                          SIGNOFF PASS        SIGNOFF FAIL, 1 pin
+  Setup at SS, hold at FF           +15.15, +6.16 ps    +8.98, +4.25 ps
+  Flat timing, setup and hold       +11.2, +6.2 ps      +5.6, +7.9 ps
+  Core skew, SS and FF              71.7, 47.5 ps       60.6, 38.4 ps
+  Power at TT                       140.339 mW          140.128 mW
+  Static IR drop, VDD               1.245%              1.060%
+  Wire                              539,377 um          517,871 um
+  Mutants, whole and control        29 of 30, 19 of 20  29 of 30, 19 of 20
+  ================================  ==================  ==================
+
+What was run and what was not
+  Run on the build of commit 722cb3e: the tile to GDS and its sign-off,
+  the top to GDS, the top's sign-off with ``--record`` (bench, gate-level
+  runs, coverage and mutants with the new checks), ``make reset-check-gate``,
+  ``flat-timing``, ``clock-skew``, ``scan-shift`` and their self-tests,
+  ``check-targets``, ``power-corners``, the hand-off views and ``make
+  handoff``. The SRAM model's enable check was seen to fail ``core_reset``
+  and ``clip_reset`` on the RTL without the mend. Not run: ``--release``,
+  ``make signoff`` in one go, and the grade's layout with release 1.2's
+  patches.
+
+Errata of releases 1.0 and 1.1
+  In both, the three SRAMs' ``ce_in`` falls as soon as ``rst_n`` does.
+  About one core reset in nine falls within 50 ps of a ``clk`` edge at the
+  macros, and a real macro can then corrupt the addressed word or the
+  array. With ``fakeram_256x128`` nothing reports it, and their
+  constraints remove the hold check at ``ce_in``. Reload the table after
+  every core reset of a block of those releases, or use release 1.2.
+
+Open and known limits
+  - The clock slew at TT on one pin (62.5 ps against 60 ps), held in
+    ``signoff/pending``. The leaf repair is to split that leaf.
+  - The setup margin on the paths into the tiles is 23.9 ps on the tile's
+    views, short of the 45 ps that the ECO aims at, because every cell on
+    those paths is already LVT. Flat timing meets them (+5.6 ps at tile 3's
+    ``advance``).
+  - Sign-off's mutant of ``clear_failed`` stuck at 0 survives, as in release
+    1.1, and the new ``clip_reset`` case does not catch it (case S3 of
+    :doc:`design_review`).
+
 Release 2.0
 -----------
 
@@ -21,7 +104,9 @@ The changes
   words, all as patches in ``eco/grade_1250/``. Synthesis to LVT only, the
   tile's minimum input budgets of 30, 60 and 5 ps, the port registers
   beside their pins, and each core chain ending on its flop nearest its
-  ``scan_out`` pin. Releases 1.0 and 1.1 build from unchanged files, except
+  ``scan_out`` pin. The grade's sources now also carry release 1.2's
+  patches and reset constraints, but its layout and the views in
+  ``release/2.0`` predate them. Releases 1.0 and 1.1 build from unchanged files, except
   shared targets that now take another level's constraints and limits
   with the releases' files as defaults, and ``top_clock_leaves.tcl``, which
   finds a leaf net from its sink pin.

@@ -35,19 +35,19 @@ lin_top,bench_blocks_per_cycle,1
 lin_top,bench_tune_latency_cycles,6
 lin_top,bench_workload_end_ns,6487
 lin_top,bench_workload_start_ns,3731.1
-lin_top,cell_area_um2,3830.02
+lin_top,cell_area_um2,3831.27
 lin_top,core_area_um2,131443
 lin_top,die_area_um2,133165
-lin_top,excepted_endpoints,2716
+lin_top,excepted_endpoints,2728
 lin_top,exceptions,18
-lin_top,hold_slack_ns,0.00354
+lin_top,hold_slack_ns,0.004251
 lin_top,max_delays_ns,10.889
 lin_top,period_ns,0.889
-lin_top,power_mw,140.146
-lin_top,setup_slack_ns,0.01274
-lin_top,synth_cells,17073
-lin_top,timed_endpoints,21376
-lin_top,wire_length_um,518215
+lin_top,power_mw,140.128
+lin_top,setup_slack_ns,0.008983
+lin_top,synth_cells,17325
+lin_top,timed_endpoints,21474
+lin_top,wire_length_um,517871
 lin_top_1250,bench_blocks_per_cycle,1
 lin_top_1250,bench_tune_latency_cycles,6
 lin_top_1250,bench_workload_end_ns,6211.2

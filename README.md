@@ -1,13 +1,5 @@
 # Kasolite-LIN
 
-Release 2.0 is the 1.25 GHz grade of the same block (800 ps at SS), a
-drop-in part with release 1.1's function, ports, outline, pins and
-abstracts. It is built and routed at both levels but is not signed off: see
-[Release 2.0](#release-20-the-125-ghz-grade) below. Release 1.1, commit 50c26c9, adds a clip flag to the register ring as an ECO
-on the routed top of release 1.0 and is signed off ([release notes](doc/release_notes.rst),
-[ECO record](runs/eco_clip_flag.rst)). Release 1.0, commit 623c079, is signed
-off at both levels and stays as released.
-
 Kasolite-LIN is the frequency-dependent Volterra linearizer of one input channel
 of an 18 GS/s instrument digitizer. In every cycle of its 1.125 GHz clock it
 takes 16 samples of 12 bits and a tuning word, and returns 16 corrected samples
@@ -17,154 +9,93 @@ table in every cycle. The block is hardened in ASAP7 as 16 instances of
 `lin_tile` and the top `lin_top`, which holds the tiles, three 256x128 SRAMs and
 the shared logic.
 
-![Routed top](runs/pictures/lin_top_routed.png)
+![Routed top of release 1.2](runs/pictures/lin_top_1_2_routed.png)
 
 ## Status
 
-Release 1.0 is commit 623c079. Both levels are signed off: `signoff run
---release` gave SIGNOFF PASS on `lin_tile` and on `lin_top`, in both modes, on
-that commit, and nothing stands in `signoff/pending`. The views that a chip
-team integrates against are in `release/`, and the
-[release notes](doc/release_notes.rst) list what is closed and open.
+Release 1.2 is the release to integrate. It has release 1.1's function,
+ports, outline, pins and tile, and its table SRAMs' enable comes from a
+register on `clk`, so that a core reset at any instant leaves the table as it
+was. In releases 1.0 and 1.1 the enable followed the asynchronous core
+reset and could change inside the macros' setup and hold window (case S1 of
+the [design review](doc/design_review.rst), and the errata in the
+[release notes](doc/release_notes.rst)). The reset ports' constraints now
+reach only their synchronizers (case S2). The top is laid out again from the
+patched RTL by the release flow; the tile is release 1.0's, rebuilt with the
+same views.
 
-Release 1.1 adds the register `CLIP` at ring address 0x0C, a sticky flag
-that a valid output block at either rail of the 14-bit output sets, so that
-firmware can mark an overrange sweep. The change is made as a functional ECO
-on the routed top of release 1.0: the RTL, model and testbench changes are
-patches in `eco/`, and `mk/eco.mk` synthesizes the patched RTL, copies the
-changed cones into the release database, places the new cells with every
-existing cell kept in place, joins the new flops to existing clock leaves and
-scan chains, routes, swaps Vt, fills and writes the GDS. The route is the
-guided route of case E8 of the [design review](doc/design_review.rst): the
-held-net route's first clean splice gives the changed nets' topology, and the
-flow's detailed router draws the whole top along it and the release's global
-routes of the unchanged nets, with every rule between every pair of nets.
-
-Release 1.1 is the database of try 8 of the ECO (stage scripts of commit
-42c8100). `signoff run signoff/lin_top_eco.toml --release` gave SIGNOFF PASS
-on it (run `lin_top_eco.release`), and so did the run with `--record` (run
-`lin_top_eco.full`): setup +15.15 ps, hold +6.16 ps, 140.339 mW, IR drop
-1.245%, 539,377 um of wire, 707 cells added, 34 removed and none moved, and
-routing, LVS and DRC clean. `make eco-checks` passed on it: flat timing, core
-skew (71.7 ps at SS, 47.5 ps at FF), scan shift, the four-state reset check
-on the netlist, the targets and the power corners. The LEF of release 1.1
-equals release 1.0's, and the tile's views are unchanged. The patched bench
-passed its 16 items with 100% line and branch coverage, 29 of 30 mutants
-caught (2 more proved equivalent) and 19 of 20 control mutants (run
-`lin_top_eco.full`; the survivors are listed below). Try 6 passed sign-off
-and missed the core skew target (case E11 of the
-[design review](doc/design_review.rst)), and try 7 missed one slew limit
-that the Vt-swap session could not see (case E12); the record gives each
-try.
-
-The RTL of both levels is frozen at commit 38f0c34, and so are the outlines
-that the tile's starting utilization of 58% gives: the tile is 52.127 x 89.602
-um, and the die is 262.496 x 507.303 um with its northeast notch of 65.624 x
-169.101 um. Later changes went to the flow and its scripts only, and release
-1.1's change to the RTL is a patch in `eco/` that make applies to a copy.
-
-The first table below gives release 1.0's figures. They come from the build of its release commit (the top from its
-global-route step on the flow of commit 1d66031, its ECO and finishing on
-623c079, the tile of [tile clock balancing](runs/lin_tile_clock_balance.rst))
-and from the two `--release` runs, `lin_tile.full` and `lin_top.release`, unless
-the table names another run ([closure](runs/lin_top_closure.rst)). Figures
-from the top's own run rest on the tile's Liberty views and on the SRAM's
-typical-only timing view, so they are estimates. Flat timing, which reads
-every tile's netlist and parasitics, gives the figures that include the
-inside of the tiles.
-
-`make signoff` also builds and signs off the ECO of release 1.1. From a clean
-clone of commit 7b9cddf (release 1.1's stage scripts and views) with an empty
-`build/`, it ran in one go in 5 h 4 min on 2026-12-24 and every step passed
-([run record](runs/make_signoff_7b9cddf.rst)): release 1.0's steps with the
-figures below, the ECO as try 8 (the same route checksum and swaps), the
-ECO's sign-off (SIGNOFF PASS, 32 passed, with `rebuilt` and `record`),
-`make eco-checks` and the ECO's hand-off. An earlier one-go run, from commit
-42c8100, failed only `rebuilt`, because that commit still held try 6's views
-([run record](runs/make_signoff_42c8100.rst)). Before that, its release 1.0 steps ran from
-a clean clone of commit b2e4539 on 2026-12-23: every step passed in 1 h 57 min
-at 8 threads with the figures below. `make signoff`, which rebuilds all of
-this from a clean checkout in one go, also ran on commit 80a7b98, whose flow, scripts, constraints and RTL are the
-release commit's: every step passed in 2 h 40 min at 8 threads, and every
-figure below came out equal to the release build's
-([clean run](runs/make_signoff_80a7b98.rst)). `runs/signoff.csv` holds that
-run's figures, written by a `signoff run --record` of each level on its
-databases.
+The figures below come from the build of commit 722cb3e (top and tile
+flows at 8 threads) and the sign-off run `lin_top.full` with `--record` on
+it, beside the tile's `lin_tile.full`. Release 1.2 is not signed off yet.
+`signoff run signoff/lin_top.toml` gave SIGNOFF FAIL with 29 checks passed
+and one item of `clocks` failed: the clock edge at one register's pin reads
+62.5 ps at TT against the ASAP7 limit of 60 ps
+(`u_coef_store/fraction_2[6]`, at the end of a 104 um clock leaf), which
+`signoff/pending` now holds. Every other check passed, timing, DRC, LVS, IR
+drop, the bench and gate-level runs with the new SRAM enable check, coverage
+and mutants among them. The tile passed sign-off (`lin_tile.full`, SIGNOFF
+PASS, 29 passed) with release 1.0's figures, and its views equal
+`release/lin_tile`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 block a cycle | 1.0 | bench `workload` |
-| Tuning word to coefficients | 8 cycles | 6 | bench `sweep` |
-| Bench runs on the RTL | all pass | 9 of 9 | `make bench` |
-| Mutants caught, top | 85% and 70% | 29 of 30, 20 of 20 | `make mutants` |
-| Mutants caught, tile | 85% and 70% | 29 of 30 | `make mutants` |
-| RTL line and branch coverage | 90% | 100% | `make mutants` |
-| Control outputs known after each reset | no X | none | `make reset-check` |
-| Tile cells at synthesis | about 26,000 | 23,507 | [tile placement](runs/lin_tile_place.rst) |
-| Top cells at synthesis | about 17,000 | 17,073 | [top placement](runs/lin_top_place.rst) |
-| Tile starting utilization | 58% | 58.1% | [tile placement](runs/lin_tile_place.rst) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, `--release` on commit 623c079 | [closure](runs/lin_top_closure.rst) |
-| Tile setup at SS, hold at FF, extracted | met | +11.2 ps, +7.9 ps | [tile clock balancing](runs/lin_tile_clock_balance.rst) |
-| Tile static IR drop | 1% of the 3% | 0.32% | `lin_tile.full` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, `--release` on commit 623c079 (run `lin_top.release`) | [closure](runs/lin_top_closure.rst) |
-| Top setup at SS, hold at FF, extracted | met | +12.7 ps, +3.5 ps in sign-off | [closure](runs/lin_top_closure.rst) |
-| Top static IR drop from the bumps | 2% of the 3% | 1.24% VDD, 1.05% VSS | [closure](runs/lin_top_closure.rst) |
-| Core skew across the hierarchy | 100 ps | 74.5 ps at SS, 49.2 ps at FF | `make clock-skew`, [closure](runs/lin_top_closure.rst) |
-| Flat timing across the hierarchy | met | met at every tile; worst setup +11.2 ps at SS, tile inputs +14.7 ps (tile 13 broadcast); hold +3.5 ps at FF | `make flat-timing`, [closure](runs/lin_top_closure.rst) |
-| Scan chains flushed | every chain | 21 of 21 (4 tile, 17 top), on the routed netlists | `make scan-shift` |
-| SLVT share | 25% max per level | 0.25% tile, 0% top | `make check-targets` on the routed levels |
-| Channels between tiles | 10 um max | 9.758 to 9.985 um | `make check-targets` |
-| Outline | notched, tiles rectangular | tile 52.1 x 89.6 um, die 262.5 x 507.3 um | [top placement](runs/lin_top_place.rst) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, `clocks` slew at TT 62.5 ps on 1 pin (limit 60) | `lin_top.full`, [run record](runs/release_1_2_top.rst) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, setup +11.2 ps, hold +7.9 ps | `lin_tile.full` |
+| Top setup at SS, hold at FF, extracted | met | +8.98 ps, +4.25 ps in sign-off | `lin_top.full` |
+| Flat timing across the hierarchy | met | met at every tile; worst setup +5.6 ps (tile 3 `advance` into its clock gate enables), broadcast +18.7 ps (tile 13); hold +7.9 ps at FF | `make flat-timing` |
+| Core skew across the hierarchy | 100 ps | 60.6 ps at SS, 38.4 ps at FF over 20,427 registers | `make clock-skew` |
+| Top static IR drop from the bumps | 2% of the 3% | 1.06% VDD, 1.05% VSS | `lin_top.full` |
+| Power at TT, sustained workload | reported | 140.1 mW | `lin_top.full` |
+| Bench, gate-level runs | all pass | 16 of 16, 24 of 24; `core_reset` and `clip_reset` lower `rst_n` between `clk` edges, and the SRAM model checks that its enable moves only at a `clk` edge | `lin_top.full` |
+| Coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 29 of 30 (2 equivalent) and 19 of 20 | `lin_top.full` |
+| Enable check on the SRAM model | fails without the mend | fails `core_reset` (`ce_in` changed at 3864.750 ns, between rising edges of clk) and `clip_reset` without the RTL patch, passes with it | bench, [run record](runs/release_1_2_top.rst) |
+| Top cells at synthesis, wire | reported | 17,325 cells, 517,871 um, 0 routing violations | `lin_top.full` |
+| Abstract (LEF) | equal to release 1.1's | equal, byte for byte | `cmp` |
 
-Release 1.1's figures, from try 8 of the ECO on the release 1.0 top (stage
-scripts of commit 42c8100, [ECO record](runs/eco_clip_flag.rst)):
+Open: the clock slew at TT on one pin above, the grade's layout with the
+release's patches (below), and `make signoff` in one go on this build. The
+checks of the project on the routed top passed: the four-state reset check on
+the netlist, scan shift of all 21 chains with its self-test, flat timing
+with its self-test, clock skew, targets and power at each corner.
 
-| Item | Target | Measured | Run |
-|---|---|---|---|
-| ECO sign-off | SIGNOFF PASS | SIGNOFF PASS, with `--release` and with `--record` | `lin_top_eco.release`, `lin_top_eco.full` |
-| Top setup at SS, hold at FF, extracted | met | +15.15 ps, +6.16 ps in sign-off | `lin_top_eco.full` |
-| Flat timing across the hierarchy | met | met at every tile; worst setup +11.2 ps at SS, hold +6.2 ps at FF | `make eco-checks` (flat-timing) |
-| Core skew across the hierarchy | 100 ps | 71.7 ps at SS, 47.5 ps at FF | `make eco-checks` (clock-skew) |
-| Top static IR drop from the bumps | 2% of the 3% | 1.245% VDD, 1.055% VSS | `lin_top_eco.full` |
-| Power at TT, sustained workload | reported | 140.339 mW | `lin_top_eco.full` |
-| Cells added, removed, moved (goals) | at most 726, 34, 0 | 707, 34, 0 | `lin_top_eco.full` (frozen, goals) |
-| Nets rerouted (goal) | at most 29,068 | 14,123 | `lin_top_eco.full` (frozen, goals) |
-| Patched bench, coverage | all pass, 90% | 16 of 16, 100% line and branch | `lin_top_eco.full` |
-| Mutants caught, patched top | 85% and 70% | 29 of 30 (2 equivalent), 19 of 20 | `lin_top_eco.full` |
-| Scan chains flushed | every chain | 21 of 21 on the ECO netlist | `make eco-checks` (scan-shift) |
-| Control outputs known after each reset, ECO netlist | no X | none | `make eco-checks` (reset-check-gate) |
-| Hand-off views and their check | LEF and tile views unchanged | LEF equal to 1.0's, tile views unchanged, 17 of 17 items | `make eco-handoff eco-handoff-check eco-release` |
+## Earlier releases
 
-The first routed top (commit 977c682) missed flat broadcast setup by up to
-130.6 ps and core skew by 18 ps. Its tile views set no limit on the edge at
-their inputs, so no repair saw nets that reached the tiles with edges of up to
-1.2 ns, and the stock clock tree spread its gated branches over 118 ps. The
-views now limit the edge to 150 ps, the top's clock tree is planned, the
-global-route step repairs slew, setup and hold once more after its hold
-repair, and the ECO gives the paths into the tiles 45 ps of setup margin on
-the views, which flat timing reads up to 37.6 ps more pessimistically. The top
-draws 140.1 mW at TT at the sustained workload (`make power-corners` gives SS
-and FF, see the [integration notes](doc/integration.rst)).
+Release 1.1, commit 50c26c9, added the clip flag `CLIP` as a functional ECO
+on the routed top of release 1.0, and release 1.0, commit 623c079, is the
+first hardened block. Both are signed off (SIGNOFF PASS with `--release`) and
+stay as released in `release/1.0` and `release/1.1`, with the SRAM enable
+fault of case S1. Their figures are in the [release notes](doc/release_notes.rst).
+The build no longer makes them: `make signoff` at commit 7b9cddf rebuilt both
+in one go in 5 h 4 min with their figures and route checksum
+([run record](runs/make_signoff_7b9cddf.rst)), and the ECO's stages stay in
+`mk/eco.mk`, outside the build, with their [record](runs/eco_clip_flag.rst).
 
-Two mutants survive and are listed, because no input can make them change an
-output. At the top, bit 0 of one interpolator sum is inverted without a carry,
-and the rounding shift drops that bit. In the tile, a low filter saturation
-returns -8128 instead of -8192, and every filter output at or below -8128
-already saturates its square to 8191 and its cube to -8192. The patched
-bench of release 1.1 leaves the first of them and one in the clip clear
-(`clear_failed` stuck at 0), which only a ring master that drops its request
-during a clear could show (see the [integration notes](doc/integration.rst)).
+Two mutants survive the testbench of every release, because no input that
+keeps to the ring protocol can make them change an output. Bit 0 of one
+interpolator sum inverted without a carry is dropped by the rounding shift.
+`clear_failed` in the ring node stuck at 0 acts, as sign-off draws it, only
+on the clear's own `ring_err` term, because synthesis folds the `ring_ack`
+term's `!clear_failed` into the synchronized core reset; when a core reset
+overtakes a clear, the held `CLIP` write is taken again at the same edge and
+refused with `ring_err`. In the tile, a low filter saturation that
+returns -8128 instead of -8192 survives, because every filter output at or
+below -8128 already saturates its square and its cube. See the [integration notes](doc/integration.rst).
 
 ## Release 2.0, the 1.25 GHz grade
 
-The grade is built by `make signoff-1250` from the frozen RTL, release 1.1's
-patches and the grade's own patches in `eco/grade_1250/`, with its own
-constraints and flow settings ([specification](doc/specification.rst),
+The grade is built by `make signoff-1250` from the frozen RTL, the patches
+of releases 1.1 and 1.2 and the grade's own patches in `eco/grade_1250/`,
+with its own constraints and flow settings ([specification](doc/specification.rst),
 1.25 GHz grade). The figures below come from the build of commit a31ab1d's
-sources (tile from c96e9ce's), and the sign-off runs
-`lin_tile_1250.full` and `lin_top_1250.full` with `--record` on commit
-7d7b49c. The grade is not signed off, and `make signoff` has not yet run
-in one go with it.
+sources (tile from c96e9ce's), before release 1.2's patches and reset
+constraints, and the sign-off runs `lin_tile_1250.full` and
+`lin_top_1250.full` with `--record` on commit 7d7b49c. The tile, which
+release 1.2 leaves unchanged, was rebuilt on commit 722cb3e and its sign-off
+gave the same figures (SIGNOFF OPEN, 25 passed, open only on the bench
+race). The top was not laid out again with release 1.2's patches: its
+detailed route was stopped twice by the out-of-memory killer beside
+release 1.2's runs. The grade is not signed off, and `make signoff` has not
+yet run in one go with it.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -180,12 +111,13 @@ in one go with it.
 | SLVT share | 25% max per level | 0.6% tile, 0.6% top | flow reports |
 | Bench at 800 ps | all pass | 14 of 16 items; `core_reset` and `clip_reset` fail on a race of the fixed bench at exactly 800 ps (design review G6) | `lin_top_1250.full` |
 
-Open: the bench race and, behind it, coverage, mutants and gate-level runs
-at 800 ps (`signoff/pending`), the ring clock slew at TT, the top's
+Open: the top laid out again with release 1.2's patches and reset
+constraints, the bench race and, behind it, coverage, mutants and gate-level
+runs at 800 ps (`signoff/pending`), the ring clock slew at TT, the top's
 `levels` check, the power corners and check-targets runs, the hand-off
 manifest, the second pass of the tile input budgets, and `make signoff` in
-one go with the grade beside releases 1.0 and 1.1. `release/2.0` holds the
-grade's text views without a manifest.
+one go. `release/2.0` holds the grade's text views, made before release
+1.2's patches, without a manifest.
 
 ## Using the repository
 
@@ -196,7 +128,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off, and with the grade's bench, coverage, mutants, tile placement and early sign-off of both levels (`make grade-ci`) |
+| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off, and with the grade's bench, coverage, mutants, tile placement and early sign-off of both levels (`make grade-ci`). `.ci/run` passed on commit c9f5cda from a clean clone with an empty HOME in 67 min, beside the top's routing and sign-off runs |
 | `make source` | Release 1.2's sources in `build/src`: the frozen RTL, model, bench and vectors with the patches of releases 1.1 (`eco/*.patch`) and 1.2 (`eco/release_1.2/`) applied |
 | `make model-test` | Self-test of the reference model, as patched |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
