@@ -5,7 +5,9 @@ Release 1.2
 -----------
 
 Release 1.2 of Kasolite-LIN is built from commit 722cb3e, and its views are
-in ``release/1.2``. It is not yet signed off. It has release 1.1's
+in ``release/1.2`` with their manifest, which names commit 454c8fa (the
+same flow, scripts, constraints and sources, with the run's records). It is
+not yet signed off. It has release 1.1's
 function, ports, outline, pins and tile, and mends one fault of releases
 1.0 and 1.1: the table SRAMs' enable followed the asynchronous core reset,
 so that a core reset near a ``clk`` edge could change it inside the macros'

@@ -302,12 +302,15 @@ def layer_directions():
 
 # SDC, evaluated in Tcl with stand-in commands that record every constraint,
 # so that variables, loops and conditions read as the timer reads them. An
-# unknown command stops the evaluation and fails the check.
+# unknown command stops the evaluation and fails the check. There is no
+# netlist here, so an object query returns its kind and its patterns, and a
+# count of cells that the constraints test for a netlist is not judged.
 
 SDC_STUBS = r"""
 proc objects {kind values} { return [list $kind [concat {*}$values]] }
 proc get_ports {args} { objects ports $args }
 proc get_pins {args} { objects pins $args }
+proc get_cells {args} { objects cells $args }
 proc get_clocks {args} { objects clocks $args }
 proc get_lib_cells {args} { objects lib_cells $args }
 proc all_clocks {} { objects clocks * }
