@@ -9,10 +9,11 @@ register ring clock ``ring_clk``, and it is supplied through bumps on M9. This
 page tells you how to place, connect, time, supply, start and test the block.
 The function at the ports and registers is specified in :doc:`interface`.
 
-Integrate release 1.2, whose views are in ``release/1.2`` and
-``release/lin_tile``. It has release 1.1's ports, outline, pins, abstract and
-function, and its table SRAMs keep their contents through a core reset that
-starts at any instant (:doc:`release_notes`). Release 1.0 (commit 623c079) is
+Release 1.2, whose views are in ``release/1.2`` and ``release/lin_tile``,
+is meant to replace release 1.1 and is not yet signed off (see Open items).
+It has release 1.1's ports, outline, pins, abstract and function, and its
+table SRAMs keep their contents through a core reset that starts at any
+instant (:doc:`release_notes`). Release 1.0 (commit 623c079) is
 signed off at both levels: ``signoff run --release`` gave SIGNOFF PASS on
 ``lin_tile`` and on ``lin_top`` in both modes. The figures of the top on this page come from release 1.0's routed
 database, unless they name release 1.2, recorded in ``runs/lin_top_closure.rst``, and from its release

@@ -13,7 +13,8 @@ the shared logic.
 
 ## Status
 
-Release 1.2 is the release to integrate. It has release 1.1's function,
+Release 1.2 is the current build, meant to replace release 1.1, and it is
+not yet signed off. It has release 1.1's function,
 ports, outline, pins and tile, and its table SRAMs' enable comes from a
 register on `clk`, so that a core reset at any instant leaves the table as it
 was. In releases 1.0 and 1.1 the enable followed the asynchronous core
@@ -52,11 +53,12 @@ PASS, 29 passed) with release 1.0's figures, and its views equal
 | Top cells at synthesis, wire | reported | 17,325 cells, 517,871 um, 0 routing violations | `lin_top.full` |
 | Abstract (LEF) | equal to release 1.1's | equal, byte for byte | `cmp` |
 
-Open: the clock slew at TT on one pin above, the grade's layout with the
-release's patches (below), and `make signoff` in one go on this build. The
-checks of the project on the routed top passed: the four-state reset check on
-the netlist, scan shift of all 21 chains with its self-test, flat timing
-with its self-test, clock skew, targets and power at each corner.
+Open: the clock slew at TT on one pin above, `--release`, the grade's
+layout with the release's patches (below), and `make signoff` in one go on
+this build. The checks of the project on the routed top passed: the
+four-state reset check on the netlist, scan shift of all 21 chains with its
+self-test, flat timing with its self-test, clock skew, targets, power at each
+corner, and the hand-off check (17 of 17, its self-test 23 of 23 faults).
 
 ## Earlier releases
 
@@ -70,9 +72,10 @@ in one go in 5 h 4 min with their figures and route checksum
 ([run record](runs/make_signoff_7b9cddf.rst)), and the ECO's stages stay in
 `mk/eco.mk`, outside the build, with their [record](runs/eco_clip_flag.rst).
 
-Two mutants survive the testbench of every release, because no input that
-keeps to the ring protocol can make them change an output. Bit 0 of one
-interpolator sum inverted without a carry is dropped by the rounding shift.
+At the top, two mutants survive the testbench of releases 1.1 and 1.2
+(release 1.0's only the first), because no input that keeps to the ring
+protocol can make them change an output. Bit 0 of one interpolator sum
+inverted without a carry is dropped by the rounding shift.
 `clear_failed` in the ring node stuck at 0 acts, as sign-off draws it, only
 on the clear's own `ring_err` term, because synthesis folds the `ring_ack`
 term's `!clear_failed` into the synchronized core reset; when a core reset
