@@ -88,10 +88,13 @@ The two failed items are one pin in both modes::
    slew/func/TT  62.451 ps (at most 60), u_coef_store/fraction_2[6]$_DFF_P_/CLK; 1 of 2998 pins over
 
 The pin is the far sink of ``clknet_1_1__leaf_u_coef_store/stage2_clk``, an
-LVT ``BUFx16f`` leaf that drives 5 registers over a box of 19.5 x 104.5 um.
-The leaf repair after global routing splits only leaves whose sinks exceed
-80 ps at SS, and the flow times no TT corner, so nothing saw it. No repair
-was tried in this run; ``signoff/pending`` holds the item.
+LVT ``BUFx16f`` leaf that drives 4 registers and a clock load cell over a
+box of 19.5 x 104.5 um.
+The flow's own extraction reads that pin at 66.7 ps at SS after routing,
+against 34.0 to 38.1 ps at the leaf's other three registers. The leaf repair
+after global routing splits only leaves whose sinks exceed 80 ps at SS, and
+the flow times no TT corner, so nothing saw it. No repair was tried in this
+run, and ``signoff/pending`` holds the item.
 
 .. list-table::
    :header-rows: 1
