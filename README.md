@@ -131,7 +131,7 @@ level. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off, and with the grade's bench, coverage, mutants, tile placement and early sign-off of both levels (`make grade-ci`). `.ci/run` passed on commit c9f5cda from a clean clone with an empty HOME in 67 min, beside the top's routing and sign-off runs |
+| `make test` | The CI run: model self-test, four-state reset check, bench, coverage and mutants at both levels, side by side with both levels' flows through placement, their floorplan checks and early sign-off, and with the grade's bench, coverage, mutants, tile placement and early sign-off of both levels (`make grade-ci`). `.ci/run` passed on commit 454c8fa from a clean clone with an empty HOME in 30 min (and on c9f5cda in 67 min, beside the top's routing and sign-off runs) |
 | `make source` | Release 1.2's sources in `build/src`: the frozen RTL, model, bench and vectors with the patches of releases 1.1 (`eco/*.patch`) and 1.2 (`eco/release_1.2/`) applied |
 | `make model-test` | Self-test of the reference model, as patched |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
