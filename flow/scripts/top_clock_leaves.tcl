@@ -7,7 +7,13 @@
 # that they stay at the depth of the rest. A buffer in series with them made
 # them up to 38 ps later than every other register. Where the leaf's driver is
 # a clock gate, the slow sinks get a BUFx12 in series instead. Repeat once.
-set slew_limit 80.0
+#
+# The limit is at SS, on these global routes. Sign-off's limit is 60 ps at TT,
+# where a clock pin's slew is about 6% under its slew at SS, and the estimate
+# here read 64.8 ps on a pin that the extraction of the detailed routes read
+# at 66.7 ps at SS and sign-off at 62.5 ps at TT. 55 ps at SS keeps about 9 ps
+# at TT for the difference between the estimate and the extraction.
+set slew_limit 55.0
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
