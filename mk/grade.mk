@@ -84,6 +84,7 @@ ifeq ($(GRADE_TOP),1250)
 top-synth: TOP_DONT_USE += *_ASAP7_75t_R *_ASAP7_75t_SL
 TOP_PLACE_INPUTS += $(TOP_SCRIPT_DIR)/grade_top_ports.tcl $(TOP_SCRIPT_DIR)/grade_top_scan_ends.tcl
 TOP_CTS_INPUTS += $(TOP_SCRIPT_DIR)/grade_top_cts_repair.tcl
+TOP_GRT_INPUTS += $(TOP_SCRIPT_DIR)/grade_top_grt_repair.tcl
 endif
 
 .PHONY: $(addprefix grade-top-,$(GRADE_TOP_STAGES))

@@ -13,6 +13,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/lin_top_1250.func.sdc
 # LVT only, because the grade's make targets bar RVT and SLVT there.
 export ASAP7_USE_VT = LVT RVT SLVT
 
+# Synthesis
+# As in the release
+
 # Floorplan
 # As in the release
 
@@ -28,7 +31,9 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/grade_top_cts_repair.tcl
 export TOP_REPAIR_SDC = $(PROJECT_DIR)/constraints/lin_top_1250.func.sdc
 
 # Routing
-# As in the release
+# The release's repair on the global routes, routing every net again where an
+# incremental route ends with overflow
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/grade_top_grt_repair.tcl
 
 # Finishing
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/lin_tile_1250/results/asap7/lin_tile/base/6_final.gds
