@@ -89,6 +89,32 @@ for {set round 1} {$round <= 8} {incr round} {
   utl::info FLW 975 [format "ECO setup round %d: %d cells to LVT, setup %.1f ps" $round [llength $cells] [sta::worst_slack -max]]
 }
 
+# Give the output ports a margin for the hand-off. Its check times each
+# output's clock-to-output arc in the slow Liberty view from the mean clock
+# arrival at the registers, and read sample_out[162] at -0.1 ps where
+# sign-off read +9.2 ps, so the output paths get 20 ps here.
+set output_margin 20.0
+set swapped_output 0
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 400 -endpoint_path_count 4 \
+    -slack_max $output_margin]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set cells [top_eco_path_cells $paths L]
+  if {[llength $cells] == 0} {
+    break
+  }
+  foreach cell $cells {
+    set inst [lindex $cell 0]
+    $inst swapMaster [top_eco_variant $inst L]
+  }
+  incr swapped_output [llength $cells]
+  set worst [get_property [lindex [find_timing_paths -path_delay max -to [all_outputs]] 0] slack]
+  utl::info FLW 1026 [format "ECO output round %d: %d cells to LVT, worst output setup %.1f ps" \
+    $round [llength $cells] $worst]
+}
+
 # Give the paths into the tiles a margin. The tile's views leave out the
 # derate and the real input edge inside the tile, so flat timing read tile
 # 13's coef[94] 37.6 ps worse than these views did (+14.1 against -23.5 ps).
@@ -170,7 +196,7 @@ if {[sta::max_slew_violation_count] > 0} {
   }
 }
 
-utl::info FLW 977 "ECO: $swapped_up cells to LVT for setup, $swapped_tile for the tile inputs, $swapped_down to RVT for hold, $swapped_slew to LVT for slew"
+utl::info FLW 977 "ECO: $swapped_up cells to LVT for setup, $swapped_output for the outputs, $swapped_tile for the tile inputs, $swapped_down to RVT for hold, $swapped_slew to LVT for slew"
 top_eco_summary end
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
