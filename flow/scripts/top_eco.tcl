@@ -57,6 +57,11 @@ proc top_eco_path_cells {paths to} {
       if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} {
         continue
       }
+      # An output port ends such a path and has no instance: its name, unlike
+      # an instance pin's, holds no '/'
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {[top_eco_variant $inst $to] ne ""} {
         dict set cells [$inst getName] [list $inst $pin]
