@@ -181,11 +181,9 @@ grade-checks:
 # release 1.0's outline, so the tile's starting utilization is not a target
 # of the grade.
 grade-check-targets:
-	@for item in slvt channels latency; do \
-	  $(PYTHON) scripts/check_targets.py --only $$item --tile-odb $(GRADE_TILE_RESULTS)/6_final.odb \
-	    --top-odb $(GRADE_TOP_RESULTS)/6_final.odb --tile-floorplan $(GRADE_TILE_RESULTS)/2_floorplan.odb \
-	    --bench build/signoff/lin_top_1250.full/report.json || exit 1; \
-	done
+	$(PYTHON) scripts/check_targets.py --items slvt,channels,latency --tile-odb $(GRADE_TILE_RESULTS)/6_final.odb \
+	  --top-odb $(GRADE_TOP_RESULTS)/6_final.odb --tile-floorplan $(GRADE_TILE_RESULTS)/2_floorplan.odb \
+	  --bench build/signoff/lin_top_1250.full/report.json
 
 # The grade alone from a clean checkout: both levels to GDS, their sign-off,
 # the project's checks at 800 ps and the hand-off. The tile's sign-off runs

@@ -317,7 +317,7 @@ def run_item(item, options):
 def run_all(args):
     options = path_options(args)
     passed = failed = 0
-    for item in ITEMS:
+    for item in args.items:
         say(item)
         ok, verdict = run_item(item, options)
         print(verdict, flush=True)
@@ -498,11 +498,17 @@ def main():
     parser.add_argument("--bench", default=str(BENCH_REPORT), help="sign-off report.json of a bench run, or the sweep run's log")
     parser.add_argument("--self-test", action="store_true", help="fail each item on bad inputs written in --scratch")
     parser.add_argument("--scratch", default=str(SCRATCH), help="folder for the self-test inputs")
+    parser.add_argument("--items", default=",".join(ITEMS),
+                        help=f"items to run, with commas between them (default {','.join(ITEMS)})")
     parser.add_argument("--only", choices=ITEMS, help=argparse.SUPPRESS)
     parser.add_argument("--write-cases", help=argparse.SUPPRESS)
     args = parser.parse_args()
     for name in ("tile_odb", "top_odb", "tile_floorplan", "bench"):
         setattr(args, name, os.path.abspath(getattr(args, name)))
+    args.items = args.items.split(",")
+    unknown = [item for item in args.items if item not in ITEMS]
+    if unknown or not args.items:
+        parser.error(f"unknown item {' '.join(unknown) or '(none)'}; the items are {' '.join(ITEMS)}")
 
     if args.only:
         return run_check(args.only, args)
