@@ -10,7 +10,7 @@ page tells you how to place, connect, time, supply, start and test the block.
 The function at the ports and registers is specified in :doc:`interface`.
 
 Release 1.2, whose views are in ``release/1.2`` and ``release/lin_tile``,
-is meant to replace release 1.1 and is not yet signed off (see Open items).
+replaces release 1.1 and is signed off (SIGNOFF PASS at both levels).
 It has release 1.1's ports, outline, pins, abstract and function, and its
 table SRAMs keep their contents through a core reset that starts at any
 instant (:doc:`release_notes`). Release 1.0 (commit 623c079) is
@@ -578,12 +578,10 @@ from the first of them, and the flag is held clear throughout.
 Open items
 ----------
 
-Release 1.2 is not signed off yet: its top misses the clock slew limit of
-60 ps at TT on one register's clock pin (62.5 ps, ``u_coef_store/fraction_2[6]``),
-which ``signoff/pending`` holds, and passes every other check. On release
-1.2, flat timing meets setup at SS and hold at FF at every tile (+5.6 ps
-setup at tile 3's ``advance``, +7.9 ps hold), and the core skew is 60.6 ps at
-SS and 38.4 ps at FF. For release 1.0, sign-off leaves nothing open at either
+For release 1.2, sign-off leaves nothing open at either level. Flat timing
+meets setup at SS and hold at FF at every tile (+10.1 ps setup inside the
+top, +13.7 ps at tile 3's ``advance``, +7.9 ps hold), and the core skew is
+59.2 ps at SS and 37.4 ps at FF. For release 1.0, sign-off leaves nothing open at either
 level. Flat timing meets setup at SS and hold at FF at every tile (worst
 +11.2 ps setup inside the tiles, +14.7 ps on a tile input, +3.5 ps hold), and
 the core skew across the hierarchy is 74.5 ps at SS and 49.2 ps at FF, within
@@ -604,9 +602,9 @@ The items below are limits of the hand-off rather than misses.
    * - Tile inputs timed on the views
      - Flat timing read one tile input 37.6 ps worse than the top's timing on
        the tiles' views. The top's timing ECO aims at 45 ps of setup margin
-       on the paths into the tiles for it, and reached 23.9 ps on release
+       on the paths into the tiles for it, and reached 29.2 ps on release
        1.2, where every cell of those paths is already LVT. Flat timing meets
-       them there with +5.6 ps. Time a changed top flat.
+       them there with +13.7 ps. Time a changed top flat.
    * - Late changes
      - The layout holds no spare cells, so no release can take a
        metal-only change. A late functional change costs a placement ECO, in
@@ -626,8 +624,8 @@ ports and port budgets in ps of release 1.1, so the chip's floorplan,
 routing and port constraints do not change. At 800 ps the budgets leave
 417 ps from a sample input port to its register, 284 ps from a
 tuning-word port and 329 ps from an output register to its port. Flat
-timing of the grade meets them with +3.7 ps at ``tune_in[14]`` as the
-least. The tile draws 7.741 mW at TT at the sustained workload, against
+timing of the grade's top with release 1.2's patches meets them with
++7.9 ps at ``tune_in[9]`` as the least. The tile draws 7.741 mW at TT at the sustained workload, against
 6.130 mW in release 1.0, and the SRAMs are taken at 5.6 mW each for IR
 drop. Release 2.0 is not signed off; its open items are listed in
 :doc:`release_notes`. Its Liberty views and stand-alone SDCs are in

@@ -4,10 +4,12 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of Kasolite-LIN is built from commit 722cb3e, and its views are
-in ``release/1.2`` with their manifest, which names commit 454c8fa (the
-same flow, scripts, constraints and sources, with the run's records). It is
-not yet signed off. It has release 1.1's
+Release 1.2 of Kasolite-LIN is built from commit c72ca57, and its views are
+in ``release/1.2`` with their manifest, which names commit ae9eb4c with
+changes (the same flow and sources, with the views, records and documents
+not yet committed). It is signed off: ``signoff run
+signoff/lin_top.toml`` gave SIGNOFF PASS with 30 checks passed, and the
+tile's run gave SIGNOFF PASS with 29. The run with ``--release`` on the same database (``lin_top.release``) gave SIGNOFF PASS with 31 checks passed, the record among them. It has release 1.1's
 function, ports, outline, pins and tile, and mends one fault of releases
 1.0 and 1.1: the table SRAMs' enable followed the asynchronous core reset,
 so that a core reset near a ``clk`` edge could change it inside the macros'
@@ -17,12 +19,13 @@ their synchronizers (case S2). The top is laid out again from the patched
 RTL by the release flow. The tile is release 1.0's, rebuilt with the same
 views.
 
-``signoff run signoff/lin_top.toml --record`` on the top gave SIGNOFF FAIL
-with 29 checks passed and one item of ``clocks`` failed in both modes: the
-clock edge at ``u_coef_store/fraction_2[6]`` reads 62.5 ps at TT against
-the ASAP7 limit of 60 ps, at the far end of a 104 um clock leaf that the
-leaf repair did not split. ``signoff/pending`` holds it. The tile's sign-off
-(``lin_tile.full``) passed with release 1.0's figures.
+The top's first layout missed the ASAP7 clock slew limit of 60 ps at TT on
+one pin (62.5 ps at ``u_coef_store/fraction_2[6]``, at the far end of a
+104 um clock leaf). The leaf repair after global routing now splits leaves
+over 55 ps at SS in place of 80 ps, and the second layout's worst register
+clock pin reads 42.1 ps at TT. Its timing ECO also gives the output ports
+20 ps of margin, because the hand-off check read one output of the slow
+Liberty view 0.1 ps short of its budget (``runs/release_1_2_top.rst``).
 
 The request
   The enable of the table SRAMs changes only at a ``clk`` edge, so that a
@@ -46,26 +49,29 @@ Figures (``runs/release_1_2_top.rst``)
   ================================  ==================  ==================
   Figure                            Release 1.1         Release 1.2
   ================================  ==================  ==================
-  Sign-off                          SIGNOFF PASS        SIGNOFF FAIL, 1 pin
-  Setup at SS, hold at FF           +15.15, +6.16 ps    +8.98, +4.25 ps
-  Flat timing, setup and hold       +11.2, +6.2 ps      +5.6, +7.9 ps
-  Core skew, SS and FF              71.7, 47.5 ps       60.6, 38.4 ps
-  Power at TT                       140.339 mW          140.128 mW
-  Static IR drop, VDD               1.245%              1.060%
-  Wire                              539,377 um          517,871 um
+  Sign-off                          SIGNOFF PASS        SIGNOFF PASS
+  Setup at SS, hold at FF           +15.15, +6.16 ps    +10.09, +4.04 ps
+  Worst clock slew at TT            not kept            42.1 ps
+  Flat timing, setup and hold       +11.2, +6.2 ps      +10.1, +7.9 ps
+  Core skew, SS and FF              71.7, 47.5 ps       59.2, 37.4 ps
+  Power at TT                       140.339 mW          140.117 mW
+  Static IR drop, VDD               1.245%              1.061%
+  Wire                              539,377 um          517,805 um
   Mutants, whole and control        29 of 30, 19 of 20  29 of 30, 19 of 20
   ================================  ==================  ==================
 
 What was run and what was not
-  Run on the build of commit 722cb3e: the tile to GDS and its sign-off,
-  the top to GDS, the top's sign-off with ``--record`` (bench, gate-level
-  runs, coverage and mutants with the new checks), ``make reset-check-gate``,
+  Run on the build of commit c72ca57: the top to GDS (its stages to
+  detailed routing at commit 1b0463e), the top's sign-off with
+  ``--record`` (bench, gate-level runs, coverage and mutants with the new
+  checks) and with ``--release``, ``make reset-check-gate``,
   ``flat-timing``, ``clock-skew``, ``scan-shift`` and their self-tests,
-  ``check-targets``, ``power-corners``, the hand-off views and ``make
-  handoff``. The SRAM model's enable check was seen to fail ``core_reset``
-  and ``clip_reset`` on the RTL without the mend. Not run: ``--release``,
-  ``make signoff`` in one go, and the grade's layout with release 1.2's
-  patches.
+  ``check-targets``, ``power-corners``, the hand-off views, ``make
+  handoff`` and ``make handoff-check`` with its self-test. The tile to GDS
+  and its sign-off ran on the build of commit 722cb3e, and its views are
+  those of ``release/lin_tile`` byte for byte. The SRAM model's enable
+  check was seen to fail ``core_reset`` and ``clip_reset`` on the RTL
+  without the mend. Not run: ``make signoff`` in one go.
 
 Errata of releases 1.0 and 1.1
   In both, the three SRAMs' ``ce_in`` falls as soon as ``rst_n`` does.
@@ -76,12 +82,10 @@ Errata of releases 1.0 and 1.1
   every core reset of a block of those releases, or use release 1.2.
 
 Open and known limits
-  - The clock slew at TT on one pin (62.5 ps against 60 ps), held in
-    ``signoff/pending``. The leaf repair is to split that leaf.
-  - The setup margin on the paths into the tiles is 23.9 ps on the tile's
+  - The setup margin on the paths into the tiles is 29.2 ps on the tile's
     views, short of the 45 ps that the ECO aims at, because every cell on
-    those paths is already LVT. Flat timing meets them (+5.6 ps at tile 3's
-    ``advance``).
+    those paths is already LVT. Flat timing meets them (+13.7 ps at tile
+    3's ``advance``).
   - Sign-off's mutant of ``clear_failed`` stuck at 0 survives, as in release
     1.1, and the new ``clip_reset`` case does not catch it (case S3 of
     :doc:`design_review`).
@@ -106,9 +110,9 @@ The changes
   words, all as patches in ``eco/grade_1250/``. Synthesis to LVT only, the
   tile's minimum input budgets of 30, 60 and 5 ps, the port registers
   beside their pins, and each core chain ending on its flop nearest its
-  ``scan_out`` pin. The grade's sources now also carry release 1.2's
-  patches and reset constraints, but its layout and the views in
-  ``release/2.0`` predate them. Releases 1.0 and 1.1 build from unchanged files, except
+  ``scan_out`` pin. The grade's sources also carry release 1.2's
+  patches and reset constraints, and its top, laid out again with them,
+  and the views in ``release/2.0`` are built from them. Releases 1.0 and 1.1 build from unchanged files, except
   shared targets that now take another level's constraints and limits
   with the releases' files as defaults, and ``top_clock_leaves.tcl``, which
   finds a leaf net from its sink pin.
@@ -121,26 +125,28 @@ Figures, release 1.1 timed at 800 ps against the grade
   Figure                            Release 1.1        Grade
   ================================  =================  ==================
   Tile setup, extracted             -77.8 ps           +6.4 ps
-  Flat setup, tile inputs           -68.0 ps           +14.1 ps
-  Flat setup, ports                 -70.1 ps           +3.7 ps
+  Flat setup, tile inputs           -68.0 ps           +24.9 ps
+  Flat setup, ports                 -70.1 ps           +7.9 ps
   Flat hold at FF                   +6.2 ps            +7.0 ps
-  Core skew, SS and FF              71.7, 47.5 ps      75.8, 45.2 ps
+  Core skew, SS and FF              71.7, 47.5 ps      73.1, 44.2 ps
   Tile power at TT                  6.130 mW           7.741 mW
   ================================  =================  ==================
 
 What was run and what was not
-  Both levels to GDS, sign-off of both with ``--record``, flat timing,
-  clock skew, scan shift and the reset check on the netlist at 800 ps.
-  Not run yet: ``--release``, power corners, check-targets, the hand-off
-  manifest, and ``make signoff`` in one go with the grade.
+  Both levels to GDS, sign-off of both with ``--record`` (the top's on
+  the layout with release 1.2's patches, ``runs/grade_1250_top.rst``),
+  flat timing, clock skew, scan shift, the reset check on the netlist,
+  check-targets and power corners at 800 ps. Not run yet: ``--release``,
+  the hand-off manifest, and ``make signoff`` in one go with the grade.
 
 Open
   The fixed bench fails ``core_reset`` and ``clip_reset`` at exactly
   800 ps on a race between its two clocks (design review G6), which also
-  holds back coverage, mutants and gate-level runs. The top misses the
-  clock slew limit of 60 ps at TT on 3 ring clock pins (63.6 ps), and its
-  ``levels`` check must run again after the tile's run. The second pass
-  of the tile input budgets (40 and 45 ps) is computed but not built.
+  holds back coverage, mutants, gate-level runs and the top's ``levels``
+  check. The top's clocks now pass the slew limit (48.8 ps at TT); its
+  record run failed only on the stale pending row for them, which is
+  removed. The second pass of the tile input budgets (40 and 45 ps) is
+  computed but not built.
 
 Release 1.1
 -----------

@@ -226,7 +226,7 @@ column.
      - 0
      - 0 in the router
      - 29,532 cells of the top, 528,968 um of wire
-   * - `Release 1.2 top <release_1_2_top.rst>`_
+   * - `Release 1.2 top, first layout <release_1_2_top.rst>`_
      - 722cb3e
      - GDS, sign-off (FAIL on one clock pin's slew at TT), flat timing, skew, scan shift
      - +8.98 ps in sign-off, +5.6 ps flat
@@ -235,3 +235,12 @@ column.
      - 0
      - 0
      - 17,325 cells at synthesis, 517,871 um of wire
+   * - `Release 1.2 top <release_1_2_top.rst>`_
+     - c72ca57 (to detailed route 1b0463e)
+     - GDS, sign-off (PASS), flat timing, skew, scan shift, hand-off
+     - +10.09 ps in sign-off, +10.1 ps flat
+     - 0
+     - +4.04 ps in sign-off, +7.9 ps flat
+     - 0
+     - 0
+     - 17,325 cells at synthesis, 517,805 um of wire

@@ -193,3 +193,83 @@ and 15 ps more on the window, and needs a rebuild of the tile and the top.
 
 Not run: ``signoff run --release`` on either level, which the bench's open
 items would fail (design review G6), and the second pass of the budgets.
+
+Release 1.2's patches: the top laid out again
+---------------------------------------------
+
+The grade's sources carry release 1.2's patches (the SRAM enable register)
+and its narrowed reset exceptions, and the top was built again by ``make
+grade-top-final`` on the same grade tile, at 8 threads, with the leaf repair
+of release 1.2 (leaves over 55 ps at SS) and its timing ECO (an output round
+of 20 ps, output ports skipped among the swapped cells).
+
+Its global-route stage first stopped twice, identically, after the first
+repair on the global routes (1,413 buffers)::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The incremental route left one track of overflow in a few gcells at the
+mouths of the channels between tiles (x = 184.7 um, y = 100 to 108 um).
+The grade's repair hook now routes every net again when an incremental
+route ends so (``grade_top_grt_repair.tcl``). The grade's flow settings had
+no ``# Synthesis`` heading, so that setting reran the top from synthesis;
+that run's synthesis gave 18,433 cells, its repair on the global routes
+met without the overflow, and the new hook did not act. Its ECO then
+stopped on a port in a path (``scan_out[10]``), which the ECO now skips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Notes
+   * - Clock tree
+     - +4.9 ps
+     - +8.7 ps
+     - 25,393 cells, 0.6% SLVT
+   * - Global route with repair
+     - +26.6 ps
+     - -0.4 ps
+     - 73 slow clock pins on 10 leaves moved to leaf buffer copies in two
+       rounds; no overflow
+   * - Detailed route
+     - not timed
+     - not timed
+     - 0 violations, 522,272 um of wire
+   * - Timing ECO and final
+     - +10.8 ps
+     - +8.0 ps
+     - 10 swaps (3 for the outputs, 7 for the tile inputs); 29,382 cells,
+       0.6% SLVT
+
+``signoff run signoff/lin_top_1250.toml --record`` (``lin_top_1250.full``,
+``-j 4``, beside release 1.2's sign-off runs) passed every layout, timing,
+power and IR check. The clocks check read the worst register clock pin at
+48.8 ps at TT against 60 ps, and failed only on the pending row of the
+earlier layout's ring clock slew, under which nothing failed any more; the
+row is removed. The run ended::
+
+   SIGNOFF FAIL lin_top_1250 (not signed off): 24 passed; failed: clocks; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, faults, record
+
+The bench race of design review G6 stays open, with coverage, mutants and
+the gate-level runs of ``core_reset`` and ``clip_reset`` behind it, and the
+``levels`` check is open because the tile's own run is open on the same
+race. Sign-off read setup +10.77 ps at SS and hold +8.04 ps at FF, 171.4 mW
+at TT and 1.32% of static IR drop, on 522,272 um of wire.
+
+``make grade-checks``: the four-state reset check passed 3 of 3, scan
+shift 21 of 21, flat timing met at every tile (worst setup +7.9 ps at
+``tune_in[9]``, tile inputs from +24.9 ps at tile 3's ``advance``, hold
++7.0 ps at tile 0's window), and core skew read 73.1 ps at SS and 44.2 ps
+at FF over 23,203 registers. The targets and power corners failed in that
+run because they ran before the sign-off report existed, and the targets'
+SLVT item because the target called the check's inner entry outside
+openroad (the target now runs them through the check's own processes). Run
+again after the sign-off, ``make grade-check-targets`` passed its 3 items
+(SLVT 0.56% of the tile and 0.60% of the top, channels 9.758 to 9.985 um,
+latency 6 cycles), and ``make power-corners`` with the grade's settings
+gave the top 148.5, 171.4 and 217.9 mW at SS, TT and FF. ``make
+grade-lef-check`` found both abstracts equal to release 1.1's. The grade's
+hand-off views in ``release/2.0`` are this layout's; ``--release`` and the
+manifest were not run, as the bench race would fail them.

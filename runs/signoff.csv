@@ -35,36 +35,36 @@ lin_top,bench_blocks_per_cycle,1
 lin_top,bench_tune_latency_cycles,6
 lin_top,bench_workload_end_ns,6487
 lin_top,bench_workload_start_ns,3731.1
-lin_top,cell_area_um2,3831.27
+lin_top,cell_area_um2,3831.77
 lin_top,core_area_um2,131443
 lin_top,die_area_um2,133165
 lin_top,excepted_endpoints,2728
 lin_top,exceptions,18
-lin_top,hold_slack_ns,0.004251
+lin_top,hold_slack_ns,0.004039
 lin_top,max_delays_ns,10.889
 lin_top,period_ns,0.889
-lin_top,power_mw,140.128
-lin_top,setup_slack_ns,0.008983
+lin_top,power_mw,140.117
+lin_top,setup_slack_ns,0.010087
 lin_top,synth_cells,17325
 lin_top,timed_endpoints,21474
-lin_top,wire_length_um,517871
+lin_top,wire_length_um,517805
 lin_top_1250,bench_blocks_per_cycle,1
 lin_top_1250,bench_tune_latency_cycles,6
 lin_top_1250,bench_workload_end_ns,6211.2
 lin_top_1250,bench_workload_start_ns,3731.2
-lin_top_1250,cell_area_um2,4159.03
+lin_top_1250,cell_area_um2,4128.62
 lin_top_1250,core_area_um2,131443
 lin_top_1250,die_area_um2,133165
 lin_top_1250,excepted_endpoints,2728
 lin_top_1250,exceptions,18
-lin_top_1250,hold_slack_ns,0.008068
+lin_top_1250,hold_slack_ns,0.008041
 lin_top_1250,max_delays_ns,10.8
 lin_top_1250,period_ns,0.8
-lin_top_1250,power_mw,47.7132
-lin_top_1250,setup_slack_ns,0.020891
-lin_top_1250,synth_cells,18444
-lin_top_1250,timed_endpoints,22874
-lin_top_1250,wire_length_um,528810
+lin_top_1250,power_mw,171.409
+lin_top_1250,setup_slack_ns,0.010772
+lin_top_1250,synth_cells,18433
+lin_top_1250,timed_endpoints,22864
+lin_top_1250,wire_length_um,522273
 lin_top_eco,bench_blocks_per_cycle,1
 lin_top_eco,bench_tune_latency_cycles,6
 lin_top_eco,bench_workload_end_ns,6487

@@ -5,8 +5,8 @@
 # Port budgets count from the mean clock arrival at the registers. Each budget
 # refers to the clock pin of the register nearest that mean at every corner.
 # Mean clock arrival at the registers, ps:
-#   clk slow 464.0  fast 300.5  typical 359.5  reference u_clip/at_rail_seen[2]$_DFF_P_/CLK
-#   ring_clk slow 186.2  fast 130.1  typical 149.0  reference u_ring/table_write_data[21]$_DFFE_PP_/CLK
+#   clk slow 465.2  fast 301.6  typical 360.7  reference u_interp/gen_stage4[5].value[63]$_DFF_P_/CLK
+#   ring_clk slow 185.3  fast 129.4  typical 148.2  reference u_ring/table_write_data[19]$_DFFE_PP_/CLK
 
 # Clocks
 create_clock -name clk -period 889 [get_ports clk]
@@ -34,8 +34,8 @@ set_load 5 [all_outputs]
 set_case_analysis 0 [get_ports scan_en]
 
 # Budgets count from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {u_clip/at_rail_seen[2]$_DFF_P_/CLK}]]
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring/table_write_data[21]$_DFFE_PP_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_interp/gen_stage4[5].value[63]$_DFF_P_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring/table_write_data[19]$_DFFE_PP_/CLK}]]
 
 # Samples in
 set sample_inputs [get_ports {sample_in[*] sample_in_valid}]

@@ -5,8 +5,8 @@
 # Port budgets count from the mean clock arrival at the registers. Each budget
 # refers to the clock pin of the register nearest that mean at every corner.
 # Mean clock arrival at the registers, ps:
-#   clk slow 468.0  fast 303.5  typical 363.4  reference u_input/sample[86]$_DFF_P_/CLK
-#   ring_clk slow 186.2  fast 130.1  typical 149.0  reference u_ring/table_write_data[21]$_DFFE_PP_/CLK
+#   clk slow 468.8  fast 304.3  typical 364.2  reference u_input/sample[85]$_DFF_P_/CLK
+#   ring_clk slow 185.3  fast 129.4  typical 148.2  reference u_ring/table_write_data[19]$_DFFE_PP_/CLK
 
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
@@ -32,8 +32,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {u_input/sample[86]$_DFF_P_/CLK}]]
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring/table_write_data[21]$_DFFE_PP_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_input/sample[85]$_DFF_P_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring/table_write_data[19]$_DFFE_PP_/CLK}]]
 
 # Core ports
 # Every port register shifts like the other flops, so every port of the core

@@ -5,8 +5,8 @@
 # Port budgets count from the mean clock arrival at the registers. Each budget
 # refers to the clock pin of the register nearest that mean at every corner.
 # Mean clock arrival at the registers, ps:
-#   clk slow 490.2  fast 315.0  typical 378.8  reference u_input/sample[83]$_DFF_P_/CLK
-#   ring_clk slow 194.1  fast 138.8  typical 157.3  reference u_ring/write_words[24]$_SDFFE_PN0P_/CLK
+#   clk slow 499.1  fast 322.4  typical 386.9  reference u_output/sample_out_valid$_SDFF_PN0_/CLK
+#   ring_clk slow 201.5  fast 142.3  typical 162.2  reference u_ring/write_words[26]$_SDFFE_PN0P_/CLK
 
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
@@ -32,8 +32,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers
-set core_outside [list -clock clk -reference_pin [get_pins {u_input/sample[83]$_DFF_P_/CLK}]]
-set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring/write_words[24]$_SDFFE_PN0P_/CLK}]]
+set core_outside [list -clock clk -reference_pin [get_pins {u_output/sample_out_valid$_SDFF_PN0_/CLK}]]
+set ring_outside [list -clock ring_clk -reference_pin [get_pins {u_ring/write_words[26]$_SDFFE_PN0P_/CLK}]]
 
 # Core ports
 # Every port register shifts like the other flops, so every port of the core
@@ -57,19 +57,26 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Resets
-# Each reset counts from its own clock like any input, and the bound below
-# replaces its single-cycle check.
+# Each reset counts from its own clock like any input. The exceptions below
+# cover only the paths from a reset port to the two flops of its
+# synchronizer, so that any other path from rst_n or ring_rst_n is timed as
+# an input of its clock.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+set core_reset_sync [get_cells -filter {ref_name =~ DFF*} {u_core_reset_sync/*}]
+set ring_reset_sync [get_cells -filter {ref_name =~ DFF*} {u_ring_reset_sync/*}]
+if {[llength $core_reset_sync] != 2 || [llength $ring_reset_sync] != 2} {
+  error "lin_top: expected the two flops of each reset synchronizer, found [llength $core_reset_sync] and [llength $ring_reset_sync]"
+}
 # rst_n asserts asynchronously at its synchronizer. Bound it to one functional core cycle,
 # so that assertion reaches both stages together.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 800
-# Release is timed inside the synchronizer, so the port needs no hold check.
-set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync 800
+# Release is timed inside the synchronizer, so these two paths need no hold check.
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
 # ring_rst_n likewise, bounded to one ring cycle.
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 10000
-# Release is timed inside the ring's synchronizer, so the port needs no hold check.
-set_false_path -hold -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync 10000
+# Release is timed inside the ring's synchronizer, so these two paths need no hold check.
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 
 # Crossings
 # The clocks stay asynchronous in shift, and no chain crosses between them.

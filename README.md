@@ -13,52 +13,47 @@ the shared logic.
 
 ## Status
 
-Release 1.2 is the current build, meant to replace release 1.1, and it is
-not yet signed off. It has release 1.1's function,
-ports, outline, pins and tile, and its table SRAMs' enable comes from a
-register on `clk`, so that a core reset at any instant leaves the table as it
-was. In releases 1.0 and 1.1 the enable followed the asynchronous core
-reset and could change inside the macros' setup and hold window (case S1 of
-the [design review](doc/design_review.rst), and the errata in the
-[release notes](doc/release_notes.rst)). The reset ports' constraints now
-reach only their synchronizers (case S2). The top is laid out again from the
-patched RTL by the release flow; the tile is release 1.0's, rebuilt with the
-same views.
+Release 1.2 is the current release, meant to replace release 1.1. It has
+release 1.1's function, ports, outline, pins and tile, and its table SRAMs'
+enable comes from a register on `clk`, so that a core reset at any instant
+leaves the table as it was. In releases 1.0 and 1.1 the enable followed the
+asynchronous core reset and could change inside the macros' setup and hold
+window (case S1 of the [design review](doc/design_review.rst), and the
+errata in the [release notes](doc/release_notes.rst)). The reset ports'
+constraints now reach only their synchronizers (case S2). The top is laid
+out again from the patched RTL by the release flow; the tile is release
+1.0's, rebuilt with the same views.
 
-The figures below come from the build of commit 722cb3e (top and tile
-flows at 8 threads) and the sign-off run `lin_top.full` with `--record` on
-it, beside the tile's `lin_tile.full`. Release 1.2 is not signed off yet.
-`signoff run signoff/lin_top.toml` gave SIGNOFF FAIL with 29 checks passed
-and one item of `clocks` failed: the clock edge at one register's pin reads
-62.5 ps at TT against the ASAP7 limit of 60 ps
-(`u_coef_store/fraction_2[6]`, at the end of a 104 um clock leaf), which
-`signoff/pending` now holds. Every other check passed, timing, DRC, LVS, IR
-drop, the bench and gate-level runs with the new SRAM enable check, coverage
-and mutants among them. The tile passed sign-off (`lin_tile.full`, SIGNOFF
-PASS, 29 passed) with release 1.0's figures, and its views equal
-`release/lin_tile`.
+The figures below come from the build of commit c72ca57 (top and tile
+flows at 8 threads; the top's stages up to detailed routing ran at commit
+1b0463e, whose scripts for them are the same) and the sign-off run
+`lin_top.full` with `--record` on it, beside the tile's `lin_tile.full` from
+the build of commit 722cb3e, whose tile is the same byte for byte.
+`signoff run signoff/lin_top.toml` gave SIGNOFF PASS with 30 checks passed,
+and the tile gave SIGNOFF PASS with 29. The run with `--release` on the same database (`lin_top.release`) gave SIGNOFF PASS with 31 checks passed, the record among them.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, `clocks` slew at TT 62.5 ps on 1 pin (limit 60) | `lin_top.full`, [run record](runs/release_1_2_top.rst) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | `lin_top.full`, [run record](runs/release_1_2_top.rst) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, setup +11.2 ps, hold +7.9 ps | `lin_tile.full` |
-| Top setup at SS, hold at FF, extracted | met | +8.98 ps, +4.25 ps in sign-off | `lin_top.full` |
-| Flat timing across the hierarchy | met | met at every tile; worst setup +5.6 ps (tile 3 `advance` into its clock gate enables), broadcast +18.7 ps (tile 13); hold +7.9 ps at FF | `make flat-timing` |
-| Core skew across the hierarchy | 100 ps | 60.6 ps at SS, 38.4 ps at FF over 20,427 registers | `make clock-skew` |
+| Top setup at SS, hold at FF, extracted | met | +10.09 ps, +4.04 ps in sign-off | `lin_top.full` |
+| Clock slew at registers, TT | 60 ps | 42.1 ps | `lin_top.full` |
+| Flat timing across the hierarchy | met | met at every tile; worst setup +10.1 ps (inside the top), tile inputs +13.7 ps (tile 3 `advance`), broadcast +14.3 ps (tile 13); hold +7.9 ps at FF | `make flat-timing` |
+| Core skew across the hierarchy | 100 ps | 59.2 ps at SS, 37.4 ps at FF over 20,427 registers | `make clock-skew` |
 | Top static IR drop from the bumps | 2% of the 3% | 1.06% VDD, 1.05% VSS | `lin_top.full` |
 | Power at TT, sustained workload | reported | 140.1 mW | `lin_top.full` |
 | Bench, gate-level runs | all pass | 16 of 16, 24 of 24; `core_reset` and `clip_reset` lower `rst_n` between `clk` edges, and the SRAM model checks that its enable moves only at a `clk` edge | `lin_top.full` |
 | Coverage, mutants | 90%; 85% and 70% | 100% of lines and branches; 29 of 30 (2 equivalent) and 19 of 20 | `lin_top.full` |
 | Enable check on the SRAM model | fails without the mend | fails `core_reset` (`ce_in` changed at 3864.750 ns, between rising edges of clk) and `clip_reset` without the RTL patch, passes with it | bench, [run record](runs/release_1_2_top.rst) |
-| Top cells at synthesis, wire | reported | 17,325 cells, 517,871 um, 0 routing violations | `lin_top.full` |
+| Top cells at synthesis, wire | reported | 17,325 cells, 517,805 um, 0 routing violations | `lin_top.full` |
 | Abstract (LEF) | equal to release 1.1's | equal, byte for byte | `cmp` |
+| Port budgets on the hand-off's Liberty views | met | worst output setup +13.0 ps at SS (`sample_out[198]`), input hold +44.7 ps at FF | `make handoff-check` |
 
-Open: the clock slew at TT on one pin above, `--release`, the grade's
-layout with the release's patches (below), and `make signoff` in one go on
-this build. The checks of the project on the routed top passed: the
-four-state reset check on the netlist, scan shift of all 21 chains with its
-self-test, flat timing with its self-test, clock skew, targets, power at each
-corner, and the hand-off check (17 of 17, its self-test 23 of 23 faults).
+The checks of the project on the routed top passed: the four-state reset
+check on the netlist, scan shift of all 21 chains with its self-test, flat
+timing with its self-test, clock skew, targets, power at each corner, and
+the hand-off check (17 of 17, its self-test 23 of 23 faults). Open: `make
+signoff` in one go on this build, and the grade (below).
 
 ## Earlier releases
 
@@ -89,38 +84,34 @@ below -8128 already saturates its square and its cube. See the [integration note
 The grade is built by `make signoff-1250` from the frozen RTL, the patches
 of releases 1.1 and 1.2 and the grade's own patches in `eco/grade_1250/`,
 with its own constraints and flow settings ([specification](doc/specification.rst),
-1.25 GHz grade). The figures below come from the build of commit a31ab1d's
-sources (tile from c96e9ce's), before release 1.2's patches and reset
-constraints, and the sign-off runs `lin_tile_1250.full` and
-`lin_top_1250.full` with `--record` on commit 7d7b49c. The tile, which
-release 1.2 leaves unchanged, was rebuilt on commit 722cb3e and its sign-off
-gave the same figures (SIGNOFF OPEN, 25 passed, open only on the bench
-race). The top was not laid out again with release 1.2's patches: its
-detailed route was stopped twice by the out-of-memory killer beside
-release 1.2's runs. The grade is not signed off, and `make signoff` has not
-yet run in one go with it.
+1.25 GHz grade). The top's figures below come from the build of commit
+ae9eb4c's sources and scripts (its ECO ran at c72ca57, whose ECO script is
+the same), with release 1.2's patches and reset constraints, and the
+sign-off run `lin_top_1250.full` with `--record` on it; the tile's come
+from `lin_tile_1250.full` with `--record` on commit 7d7b49c, and the tile,
+which release 1.2 leaves unchanged, gave the same figures again on commit
+722cb3e (SIGNOFF OPEN, 25 passed, open only on the bench race). The grade
+is not signed off, and `make signoff` has not yet run in one go with it.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Tile setup at SS, hold at FF, extracted | met | +6.4 ps, +7.6 ps | `lin_tile_1250.full`, [tile record](runs/grade_1250_tile.rst) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: every layout, timing, power and IR check passes; bench race open | `lin_tile_1250.full` |
 | Tile power at TT | reported | 7.741 mW (release 1.0: 6.130 mW) | `lin_tile_1250.full` |
-| Top setup at SS, hold at FF, extracted | met | +20.9 ps, +8.1 ps in sign-off | `lin_top_1250.full`, [top record](runs/grade_1250_top.rst) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: ring clock slew 63.6 ps at TT on 3 pins (limit 60), levels to be run again after the tile's run; bench race open | `lin_top_1250.full` |
-| Flat timing at 800 ps | met | met at every tile; worst setup +3.7 ps (`tune_in[14]`), tile inputs +14.1 ps (tile 3 advance); hold +7.0 ps at FF | `make flat-timing` with the grade's SDC |
-| Core skew across the hierarchy | 100 ps | 75.8 ps at SS, 45.2 ps at FF | `make clock-skew` |
-| Scan chains flushed, reset check on the netlist | every chain, no X | pass, pass | `make scan-shift`, `make reset-check-gate` |
+| Top setup at SS, hold at FF, extracted | met | +10.77 ps, +8.04 ps in sign-off | `lin_top_1250.full`, [top record](runs/grade_1250_top.rst) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; `clocks` failed only on a pending row of the earlier layout under which nothing fails now (removed; worst clock slew 48.8 ps at TT); bench race and `levels` open | `lin_top_1250.full` |
+| Flat timing at 800 ps | met | met at every tile; worst setup +7.9 ps (`tune_in[9]`), tile inputs +24.9 ps (tile 3 advance); hold +7.0 ps at FF | `make grade-checks` |
+| Core skew across the hierarchy | 100 ps | 73.1 ps at SS, 44.2 ps at FF | `make grade-checks` |
+| Scan chains flushed, reset check on the netlist | every chain, no X | pass, pass | `make grade-checks` |
+| Targets, power corners | met; reported | SLVT 0.56% tile, 0.60% top, channels, latency 6; top 148.5, 171.4, 217.9 mW at SS, TT, FF | `make grade-check-targets`, `make power-corners` |
 | Abstracts (LEF) of both levels | equal to release 1.1's | equal, byte for byte | `make grade-lef-check` |
-| SLVT share | 25% max per level | 0.6% tile, 0.6% top | flow reports |
 | Bench at 800 ps | all pass | 14 of 16 items; `core_reset` and `clip_reset` fail on a race of the fixed bench at exactly 800 ps (design review G6) | `lin_top_1250.full` |
 
-Open: the top laid out again with release 1.2's patches and reset
-constraints, the bench race and, behind it, coverage, mutants and gate-level
-runs at 800 ps (`signoff/pending`), the ring clock slew at TT, the top's
-`levels` check, the power corners and check-targets runs, the hand-off
-manifest, the second pass of the tile input budgets, and `make signoff` in
-one go. `release/2.0` holds the grade's text views, made before release
-1.2's patches, without a manifest.
+Open: the bench race and, behind it, coverage, mutants, gate-level runs
+and the `levels` check at 800 ps (`signoff/pending`), a sign-off run of
+the top without the removed row, the hand-off manifest, the second pass of
+the tile input budgets, and `make signoff` in one go. `release/2.0` holds
+the grade's text views of this layout, without a manifest.
 
 ## Using the repository
 
